@@ -1,0 +1,659 @@
+Interface of reedbuck-rrc
+=========================
+
+The read-retry controller takes the sample streams of a 32-track tape head
+in four groups of eight tracks, aligns every track to the same tape position,
+re-equalizes each track, optionally merges a reread with a stored first read,
+and sends 32 aligned samples per core cycle to the detector. This note gives
+what is seen at the ports and in the registers of ``rrc_top`` and of the
+partition ``rrc_group``. Everything that verification needs is stated here once.
+
+Terms
+-----
+
+Track *t* (0 to 31) belongs to group *g* = *t* / 8 and is lane *i* = *t* mod 8
+of that group. A *sample* is a signed 8-bit two's complement value. A
+*vector* is the eight samples of one group that arrive together on one
+``rx_clk`` edge with ``rx_valid`` high.
+
+Each group counts its vectors. The *write index* of a vector is its count,
+modulo 2^16, since the group's last start (see Resets). Every sample of the
+vector carries that index, so *x*\ :sub:`t`\ [*n*] is the sample of track *t*
+with write index *n*.
+
+A *codeword* is *S* consecutive output words, where *S* = 64 << ``CW_SHIFT``
+(64, 128, 256 or 512). A *read* is the stream of codewords that the block
+sends between two starts; it begins with the codeword that the starting retry
+command names and counts up by one per codeword.
+
+Ports of rrc_top
+----------------
+
+All inputs are sampled on the rising edge of their clock. Reset inputs are
+active low and asynchronous.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - function
+   * - ``core_clk``
+     - in
+     - 1
+     - 
+     - core clock, 115.2 MHz
+   * - ``core_rst_n``
+     - in
+     - 1
+     - 
+     - core reset
+   * - ``cfg_clk``
+     - in
+     - 1
+     - 
+     - register clock, ``core_clk`` / 2, edge-aligned with it
+   * - ``cfg_rst_n``
+     - in
+     - 1
+     - 
+     - register interface reset
+   * - ``rx_clk0`` .. ``rx_clk3``
+     - in
+     - 1
+     - 
+     - recovered clock of group 0 to 3, 58 to 100 MHz
+   * - ``rx_rst_n0`` .. ``rx_rst_n3``
+     - in
+     - 1
+     - 
+     - receive reset of group 0 to 3
+   * - ``rx_data0`` .. ``rx_data3``
+     - in
+     - 64
+     - ``rx_clk``\ *g*
+     - vector; bits [8\ *i*\ +7:8\ *i*] are lane *i*
+   * - ``rx_valid0`` .. ``rx_valid3``
+     - in
+     - 1
+     - ``rx_clk``\ *g*
+     - the vector on ``rx_data``\ *g* is valid
+   * - ``det_valid``
+     - out
+     - 1
+     - core
+     - an output word is on ``det_data``
+   * - ``det_ready``
+     - in
+     - 1
+     - core
+     - the detector takes the word
+   * - ``det_data``
+     - out
+     - 256
+     - core
+     - bits [8\ *t*\ +7:8\ *t*] are track *t*
+   * - ``det_index``
+     - out
+     - 16
+     - core
+     - codeword index of the word
+   * - ``retry_valid``
+     - in
+     - 1
+     - core
+     - a retry command is on ``retry_data``
+   * - ``retry_ready``
+     - out
+     - 1
+     - core
+     - the block takes the command
+   * - ``retry_data``
+     - in
+     - 32
+     - core
+     - retry command
+   * - ``axi_awvalid``, ``axi_awready``, ``axi_awaddr[11:0]``
+     - 
+     - 
+     - cfg
+     - AXI4-Lite write address
+   * - ``axi_wvalid``, ``axi_wready``, ``axi_wdata[31:0]``, ``axi_wstrb[3:0]``
+     - 
+     - 
+     - cfg
+     - AXI4-Lite write data
+   * - ``axi_bvalid``, ``axi_bready``, ``axi_bresp[1:0]``
+     - 
+     - 
+     - cfg
+     - AXI4-Lite write response
+   * - ``axi_arvalid``, ``axi_arready``, ``axi_araddr[11:0]``
+     - 
+     - 
+     - cfg
+     - AXI4-Lite read address
+   * - ``axi_rvalid``, ``axi_rready``, ``axi_rdata[31:0]``, ``axi_rresp[1:0]``
+     - 
+     - 
+     - cfg
+     - AXI4-Lite read data
+   * - ``scan_mode``
+     - in
+     - 1
+     - 
+     - test mode: bypasses the reset synchronizers; 0 in operation
+   * - ``scan_en``
+     - in
+     - 1
+     - 
+     - scan shift enable; 0 in operation
+   * - ``scan_in``
+     - in
+     - 20
+     - 
+     - chain inputs
+   * - ``scan_out``
+     - out
+     - 20
+     - 
+     - chain outputs; 0 in the RTL, stitched after placement
+
+Scan chain *c* of group *g* is ``scan_in[4g+c]`` to ``scan_out[4g+c]``
+(chains 0 to 2 on ``core_clk``, chain 3 on ``rx_clk``). Chains 16 to 18 are
+the top's ``core_clk`` flops and chain 19 its ``cfg_clk`` flops.
+
+Valid and ready
+~~~~~~~~~~~~~~~
+
+``det_*`` and ``retry_*`` follow the usual valid/ready rules: a word or command
+moves in each cycle in which valid and ready are both high; a valid word is held
+with its data until it moves, and ``det_valid`` never falls without a transfer.
+``retry_ready`` may depend on nothing but the block's state. AXI4-Lite follows
+the AXI4-Lite protocol with one outstanding write and one outstanding read;
+write address and data may come in either order or together.
+
+Data flow
+---------
+
+Output word
+~~~~~~~~~~~
+
+Output word *s* (0 to *S* - 1) of codeword *j* of a read carries, for each track
+*t*::
+
+    det_data[8t+7:8t] = merge(eq_t(B_t(j) + s))
+    det_index         = (C0 + j) mod 2^16
+
+where *C0* is the codeword index of the starting command, *B*\ :sub:`t`\ (*j*) is
+the aligned start of the codeword on track *t* (see Skew tracking), ``eq`` is the
+re-equalized sample and ``merge`` is the identity except in a merge read.
+
+Re-equalizer
+~~~~~~~~~~~~
+
+Each track is filtered in its read order. With *r*\ [0], *r*\ [1], ... the
+samples that track *t* reads in one read, in order, and taps *c*\ :sub:`0` to
+*c*\ :sub:`T-1` (``EQ_TAPS`` = *T*, signed 6 bits, 16 is a gain of one)::
+
+    acc   = sum over k < T of c_k * r[m - k]        (r[m - k] = 0 before the read)
+    eq    = saturate_8((acc + 8) >>> 4)             (to -128 .. 127)
+
+where >>> is an arithmetic shift. The filter history is cleared at the start of
+each read, and a codeword start does not clear it.
+
+The built design has ``EQ_TAPS`` = 3; tap fields for taps that the design does
+not have are ignored on write and read as 0.
+
+Coefficients are held in two banks per track. Writes go to the shadow bank.
+The active bank filters. The host sets ``COEF_COMMIT``; at the start of the
+codeword that the next starting retry command names (its *C0*, which is the
+read's first codeword), a committed shadow bank becomes active for every track
+at once, the commit is cleared and ``STATUS.coef_taken`` is set. A shadow bank
+that is not committed at that boundary is not taken. While a commit is pending,
+writes to ``COEF`` registers are refused with SLVERR and change nothing, so a
+bank is never taken half written. After reset both banks hold
+*c*\ :sub:`0` = 16 and the other taps 0.
+
+Sync marks
+~~~~~~~~~~
+
+Every track detects sync marks on its own. The detector keeps the signs of the
+last 16 samples of its track in write order (bit = 1 for a sample >= 0). A
+mark ends at write index *n* when at least ``MARK_THRESHOLD`` of the 16 signs of
+samples *n* - 15 to *n* equal the bits of ``SYNC_PATTERN`` (bit 15 against
+sample *n* - 15, bit 0 against sample *n*), and no mark of the same track ended
+at *n* - 15 to *n* - 1. The mark's time is *n*. The detector restarts empty
+(no signs held) with its group.
+
+Skew tracking
+~~~~~~~~~~~~~
+
+Each group has a reference lane ``REF_LANE``\ *g*. For each codeword *j* of a
+read and each group, the tracker keeps a reference time *G*\ :sub:`g`\ (*j*)
+and for each track an offset *O*\ :sub:`t`\ (*j*) (signed, 9 bits) against its
+reference lane; the reference lane's offset is always 0. Then::
+
+    B_t(j) = G_g(j) + O_t(j) + 1            (modulo 2^16)
+
+Codeword 0 of a read is set by the group's first reference mark after the
+start (see Starting a read): *G*\ :sub:`g`\ (0) is its time and
+*O*\ :sub:`t`\ (0) is the track's seeded offset. For *j* >= 1 the prediction
+is *P* = *G*\ :sub:`g`\ (*j* - 1) + *S*. A mark of the group belongs to codeword
+*j* when its time lies within *P* - ``MARK_WINDOW`` to *P* + ``MARK_WINDOW``;
+the first such mark of each track counts, and other marks are ignored. With *R*
+the reference lane's mark time (if it has one) and *m* a track's mark time::
+
+    e_ref   = R - P, or 0 if the reference lane has no mark for codeword j
+    G_g(j)  = P + e_ref
+    d_t     = clamp_9((m - P) - e_ref)
+    O_t(j)  = O_t(j-1) + ((d_t - O_t(j-1)) >>> FILTER_SHIFT)   (track with a mark)
+    O_t(j)  = O_t(j-1)                                        (track without one)
+
+clamp_9 limits to -256 .. 255, and the sum is kept to 9 bits by the same
+clamp. ``MARK_WINDOW`` must be less than *S* / 2 - 8. A missed reference mark counts in ``MISS_COUNT``. Because each track is
+measured against the prediction and the reference's own deviation is taken out
+of every track's measurement, a time shift common to a whole group moves only
+*G*, and a lost reference mark moves the prediction on by one codeword.
+
+The measurement of codeword *j* of a group is complete when every lane has its
+mark for *j* or when the group's write index has passed *P* + ``MARK_WINDOW``.
+The block never reads codeword *j* of any track before the measurements of
+codeword *j* of all four groups are complete. ``BOUNDARY_WAITS`` counts the
+cycles in which the read was held for that reason alone.
+
+An offset update is in the partition within 20 core cycles of the mark's last
+sample reaching the rx pins. The latency budget and its stages are in the plan.
+
+Offset history
+~~~~~~~~~~~~~~
+
+A data set is 2^\ ``DS_SHIFT`` codewords, numbered by det_index >>
+``DS_SHIFT``. When a read's output crosses from data set *d* into the next, the
+32 offsets *O*\ :sub:`t` used for the last codeword of *d* are stored in history
+slot *d* mod 16, which becomes valid. History slots are cleared to not valid by
+``core_rst_n`` only. Group terms are never stored.
+
+Starting a read
+~~~~~~~~~~~~~~~
+
+A read starts when the block takes a retry command with op READ or MERGE. The
+block then ends any read in progress (words already on ``det_data`` are still
+sent), flushes every group's read side, and sets every track's offset to the
+offsets of history slot ``HIST`` if ``SEED`` is 1 and that slot is valid, to 0
+if ``SEED`` is 1 and it is not, and leaves the offsets as they are if ``SEED``
+is 0. Each group then waits for its next reference mark, taken from samples
+that reach the core after the command; the read's first output word comes once
+all four groups have one and the data is buffered. The formatter sends the
+command before the first sync mark of the reread reaches the block.
+
+After reset, no read is running until the first such command.
+
+Retry command
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - [31:30]
+     - ``OP``
+     - 0 READ, 1 CAPTURE, 2 MERGE, 3 reserved
+   * - [29:26]
+     - ``WEIGHT``
+     - merge weight *w* of the new read, 0 to 15
+   * - [25:22]
+     - ``HIST``
+     - history slot that seeds the offsets
+   * - [21]
+     - ``SEED``
+     - 1: seed the offsets from ``HIST``
+   * - [20:19]
+     - 
+     - 0
+   * - [18:16]
+     - ``SPAN``
+     - span length minus one, 1 to 8 codewords
+   * - [15:0]
+     - ``INDEX``
+     - first codeword *C0*
+
+* READ starts a first read at *C0*. While no span is held, each merge slice
+  writes every output word into its merge buffer, which keeps the last 512
+  words: codeword *c* is held at words (*c* mod 512/*S*) x *S* onwards, with its
+  index as tag.
+* CAPTURE holds the span *C0* to *C0* + ``SPAN``: if every codeword of the
+  span is in the merge buffer (tag matches), the buffer stops being written and
+  ``RETRY_STATUS.held`` is set; otherwise nothing is held and
+  ``RETRY_STATUS.capture_miss`` is set. It starts no read and leaves the
+  running read alone. A span longer than 512/*S* codewords always misses. The
+  latest time for a CAPTURE is therefore before the span's first word is
+  overwritten, 512 - ``SPAN`` x *S* output words after the span's last word.
+* MERGE starts a reread at *C0*. Each output word of a codeword inside the
+  held span is::
+
+      out = (w * new + (16 - w) * old + 8) >>> 4
+
+  per sample, with *old* the held word of that codeword and position, and *w*
+  ``WEIGHT``. Codewords outside the held span, or any codeword when nothing is
+  held, are sent as they are. The span stays held for later MERGE reads until a
+  READ or a CAPTURE.
+* Reserved op: the command is taken and ignored, and
+  ``RETRY_STATUS.bad_op`` is set.
+
+``retry_ready`` is low during ``core_rst_n`` and while the block is still
+applying the previous command (seeding takes a few cycles); it is high
+otherwise.
+
+Back-pressure and throughput
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Whenever the next words are buffered and ``det_ready`` is high, one word leaves
+per core cycle. With ``det_ready`` low, the block stops its read within a few
+cycles and loses or repeats no word. The read side may lag the write side by up
+to the deskew buffer's 512 samples less one codeword's slack; beyond that the
+group overruns (see Faults). A read starts with the samples of every track
+buffered, so the samples arrive at the rate of the tape.
+
+Faults
+~~~~~~
+
+* Elastic-buffer overflow (a vector arrives with the buffer full; the vector
+  is dropped) and underflow (a read of an empty buffer, which the design never
+  makes) set sticky ``EB_STATUS`` bits.
+* Deskew overrun: a vector would overwrite a sample that some track of its group
+  still needs. The vector and every later one is not written until the group
+  starts again (counted in ``DROP_COUNT``\ *g*), and ``EB_STATUS.overrun``\ *g*
+  is set.
+* A group stops delivering when its rx side is in reset or it has overrun. Read
+  control then ends the read as for a new command (words already on
+  ``det_data`` are still sent), sets ``STATUS.resync`` and counts
+  ``RESYNC_COUNT``. The read restarts without a command: each group waits for
+  its next reference mark from samples reaching the core after the fault has
+  cleared, offsets are kept, and det_index continues from the codeword after
+  the last one started.
+* A vector that arrives while the group's buffer is held in reset is dropped and
+  sets ``EB_STATUS.dropped``\ *g*.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum low time
+     - clears
+     - ports during and after
+   * - ``core_rst_n``
+     - 8 ``core_clk`` cycles (69.4 ns)
+     - all core logic: configuration, status, reads, history valid bits, merge
+       tags, every group's core side
+     - ``det_valid`` and ``retry_ready`` low; AXI accesses to core registers get
+       SLVERR and change nothing
+   * - ``cfg_rst_n``
+     - 2 ``cfg_clk`` cycles (34.7 ns)
+     - AXI4-Lite interface state only; an access in progress is dropped without
+       a response, and no configuration register changes
+     - AXI ``*ready`` and ``*valid`` outputs low
+   * - ``rx_rst_n``\ *g*
+     - 3 cycles of ``rx_clk``\ *g* (51.7 ns at 58 MHz)
+     - group *g*'s receive side, its elastic buffer, transpose and write index
+     - ``rx_valid``\ *g* ignored; the running read ends (Faults)
+
+Each reset asserts at once and releases on its clock's edge through a reset
+synchronizer. The elastic buffer of a group starts only when both of its sides
+are out of reset: after either reset the two sides agree by a handshake, and the
+group's write index then counts from 0 with the next vector. A reset of any
+length at or above its minimum, in any cycle, leaves no stale entry and no false
+status. An access in the first cycle after a reset ends is handled normally: an
+AXI access to a core register is decided by the core reset state that the
+register interface has seen, which follows the core reset by at most three
+``cfg_clk`` cycles.
+
+Registers
+---------
+
+Addresses are byte addresses of 32-bit registers. Unlisted addresses read 0 and
+ignore writes, with OKAY. Bits not listed read 0. RW registers take the bytes
+that ``axi_wstrb`` enables. W1C bits clear where a 1 is written. All registers
+except ``ID`` are core registers: with the core in reset an access gets SLVERR.
+Values after ``core_rst_n`` are given as reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - type
+     - reset
+     - fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x5252_4301
+     - block identifier
+   * - 0x004
+     - ``CTRL``
+     - RW
+     - 0x0000_1000
+     - [3:0] ``FILTER_SHIFT`` (0 to 8; more acts as 8), [5:4] ``CW_SHIFT``,
+       [11:8] ``DS_SHIFT``, [19:12] ``AVAIL_MARGIN`` (samples)
+   * - 0x008
+     - ``SYNC``
+     - RW
+     - 0x0010_F0A5
+     - [15:0] ``SYNC_PATTERN``, [20:16] ``MARK_THRESHOLD`` (0 to 16)
+   * - 0x00C
+     - ``WINDOW``
+     - RW
+     - 0x0000_0010
+     - [6:0] ``MARK_WINDOW`` (samples)
+   * - 0x010
+     - ``REF``
+     - RW
+     - 0x0000_0000
+     - [2:0] ``REF_LANE0``, [6:4] ``REF_LANE1``, [10:8] ``REF_LANE2``, [14:12]
+       ``REF_LANE3``
+   * - 0x014
+     - ``COEF_COMMIT``
+     - RW
+     - 0
+     - [0] commit pending; writing 1 commits, writing 0 withdraws a pending
+       commit
+   * - 0x018
+     - ``STATUS``
+     - RO / W1C
+     - 0
+     - [0] ``read_running`` (RO), [1] ``coef_taken`` (W1C), [2] ``resync`` (W1C),
+       [3] ``waiting`` (RO: a read is starting)
+   * - 0x01C
+     - ``EB_STATUS``
+     - W1C
+     - 0
+     - for group *g*, bit 4\ *g*: overflow, 4\ *g* + 1: underflow, 4\ *g* + 2:
+       overrun, 4\ *g* + 3: dropped
+   * - 0x020
+     - ``RETRY_STATUS``
+     - RO / W1C
+     - 0
+     - [0] ``held`` (RO), [1] ``capture_miss`` (W1C), [2] ``bad_op`` (W1C),
+       [31:16] ``last_index`` (RO, *C0* of the last command)
+   * - 0x024
+     - ``RESYNC_COUNT``
+     - RO
+     - 0
+     - [15:0] read ends caused by faults (saturates)
+   * - 0x028
+     - ``MISS_COUNT``
+     - RO
+     - 0
+     - [15:0] missed reference marks over all groups (saturates)
+   * - 0x02C
+     - ``BOUNDARY_WAITS``
+     - RO
+     - 0
+     - [15:0] cycles a codeword start waited for a measurement (saturates)
+   * - 0x030 + 4\ *g*
+     - ``DROP_COUNT``\ *g*
+     - RO
+     - 0
+     - [15:0] vectors of group *g* not written after an overrun (saturates)
+   * - 0x040
+     - ``COUNT_CLEAR``
+     - W
+     - 
+     - writing 1 to bit 0 clears every count register
+   * - 0x100 + 4\ *t*
+     - ``COEF``\ *t*
+     - RW
+     - 0x0000_0010
+     - shadow taps of track *t*: [5:0] *c*\ :sub:`0`, [13:8] *c*\ :sub:`1`,
+       [21:16] *c*\ :sub:`2`, [29:24] *c*\ :sub:`3`
+   * - 0x200 + 4\ *t*
+     - ``OFFSET``\ *t*
+     - RO
+     - 0
+     - [8:0] the tracker's latest offset of track *t*, sign-extended to 32 bits
+
+Where requests meet
+~~~~~~~~~~~~~~~~~~~
+
+* A ``COEF`` write and a retry command's codeword boundary: the write lands in
+  the shadow bank; only a committed bank is taken, and a ``COEF`` write while a
+  commit is pending gets SLVERR. A commit and a boundary in the same cycle: the
+  commit counts for that boundary if it reached the core in an earlier cycle;
+  the host learns which from ``STATUS.coef_taken``.
+* A W1C write and the event that sets the same bit in the same cycle: the bit
+  stays set.
+* A ``COUNT_CLEAR`` and an increment in the same cycle: the count becomes 0.
+* A retry command during a read: READ and MERGE end the read at once (words on
+  ``det_data`` are still sent); CAPTURE does not touch the read.
+* A CAPTURE while a span is held replaces the held span only if the new span
+  is all in the buffer; it cannot be, since the buffer is not written while a
+  span is held, unless the new span lies within the held one, which is then
+  held alone.
+* An AXI write and read at once: both complete; their order between each
+  other is free.
+* A register write reaches the core logic exactly once, in the ``core_clk``
+  cycle after the ``cfg_clk`` edge that completes it.
+
+Partition rrc_group
+-------------------
+
+The partition is placed four times. Its ports other than ``rx_*`` are driven
+and sampled by registers of the top, on ``core_clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - function
+   * - ``core_clk``, ``core_rst_n``
+     - in
+     - 1
+     - core clock and core reset (the pin's own, synchronized inside)
+   * - ``rx_clk``, ``rx_rst_n``, ``rx_data``, ``rx_valid``
+     - in
+     - 1, 1, 64, 1
+     - as ``rx_*``\ *g* of the top
+   * - ``scan_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, in, out
+     - 1, 1, 4, 4
+     - scan
+   * - ``cfg_wr_en``, ``cfg_wr_addr``, ``cfg_wr_data``
+     - in
+     - 1, 4, 32
+     - one-cycle register write: addresses 0 to 7 ``COEF`` shadow of lane 0 to
+       7, 8 ``SYNC``, 9 [7:0] ``AVAIL_MARGIN``, 10 W1C of ``stat_flags[3:0]``
+       (data [3:0]), 11 data [0] clears ``stat_drops``
+   * - ``cfg_rd_addr``, ``cfg_rd_data``
+     - in, out
+     - 3, 32
+     - ``COEF`` shadow of lane ``cfg_rd_addr``, registered
+   * - ``rd_flush``
+     - in
+     - 1
+     - end the read: clear read positions, windows, filter history and output
+   * - ``rd_run``
+     - in
+     - 1
+     - lock-step enable: every read stage advances
+   * - ``rd_en``
+     - in
+     - 1
+     - with ``rd_run``: one read step, every lane outputs its next sample
+   * - ``rd_cw_start``
+     - in
+     - 1
+     - with ``rd_en``: the step is a codeword's first, at the pending positions
+   * - ``rd_take``
+     - in
+     - 1
+     - with ``rd_cw_start``: the shadow bank becomes active
+   * - ``rd_cw_wait``
+     - in
+     - 1
+     - the read is held before a codeword start: fill the windows for the
+       pending positions
+   * - ``skew_valid``, ``skew_mask``, ``skew_offset``, ``skew_base``
+     - in
+     - 1, 8, 72, 16
+     - pending offsets of the lanes in the mask (9 bits each, lane *i* at
+       [9\ *i*\ +8:9\ *i*]) and pending reference time; the pending start of lane
+       *i* is ``skew_base`` + offset + 1
+   * - ``avail_ready``
+     - out
+     - 1
+     - the next six steps can be taken at the current positions
+   * - ``avail_cw_ready``
+     - out
+     - 1
+     - a codeword start and the five steps after it can be taken at the pending
+       positions
+   * - ``avail_windex``
+     - out
+     - 16
+     - write index of the next vector to be written
+   * - ``mark_valid``, ``mark_mask``, ``mark_time``
+     - out
+     - 1, 8, 16
+     - the lanes with a mark ending at write index ``mark_time``
+   * - ``eq_valid``, ``eq_data``
+     - out
+     - 1, 64
+     - one equalized sample per lane, in read order
+   * - ``stat_flags``
+     - out
+     - 8
+     - [0] overflow, [1] underflow, [2] overrun, [3] dropped (sticky), [4]
+       running, [5] stopped (not running, or overrun since the last
+       ``rd_flush``)
+   * - ``stat_drops``
+     - out
+     - 16
+     - vectors not written after an overrun
+
+Every input is registered at the partition's edge, and every output comes
+from a register.
+
+``avail_ready`` and ``avail_cw_ready`` also require the samples of those steps
+and ``AVAIL_MARGIN`` samples beyond them to be written. ``avail_cw_ready``
+falls within two cycles of a ``skew_valid`` and is valid again from the third
+cycle after it.
+
+The read pipeline has six stages from the pins to ``eq_data``. A signal at a
+pin in cycle *c* is registered at the end of cycle *c*. With ``rd_run`` high at
+the pin in cycle *c*, every read stage behind the input registers advances at
+the end of cycle *c* + 1; with it low, they all hold. With ``rd_run`` high in
+every cycle, the samples of a step at the pins in cycle *c* are on ``eq_data``
+in cycle *c* + 6, with ``eq_valid`` high. ``rd_en``, ``rd_cw_start`` and
+``rd_take`` are only high with ``rd_run``. ``rd_flush`` acts whatever
+``rd_run`` is, and the top sends no step in the cycle of a flush or in the two
+cycles after it.
