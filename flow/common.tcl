@@ -1,0 +1,190 @@
+# PATHS
+set level $::env(LEVEL)
+set build_dir $::env(BUILD_DIR)
+set flow_dir [file dirname [file normalize [info script]]]
+set platform_dir $::env(PLATFORM_DIR)
+set sram_dir $::env(SRAM_DIR)
+
+set tech_lef $::env(TECH_LEF)
+set cell_lef $::env(CELL_LEF)
+set cell_libs $::env(CELL_LIB)
+set rc_script $platform_dir/setRC.tcl
+
+# Each flop of the kit and its scan twin, which keeps the flop's pins and adds SCD and SCE.
+set scan_twins {
+    sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+
+source $flow_dir/$level.cfg.tcl
+
+set macro_lefs {}
+set macro_libs {}
+foreach master $sram_masters {
+    lappend macro_lefs $sram_dir/lef/$master.lef
+    lappend macro_libs $sram_dir/lib/${master}_slow_1p08V_125C.lib
+}
+foreach block $block_masters {
+    lappend macro_lefs $::env(BLOCK_VIEWS)/$block.lef
+    if {[file exists $::env(BLOCK_VIEWS)/$block.slow.lib]} {
+        lappend macro_libs $::env(BLOCK_VIEWS)/$block.slow.lib
+    }
+}
+
+set sdc_file [file normalize $::env(SDC_FILE)]
+
+# SESSION
+set_thread_count $::env(THREADS)
+foreach lib [concat $cell_libs $macro_libs] {
+    read_liberty $lib
+}
+
+# The netlist is written last, so that it is newer than the DEF it matches.
+proc save_stage {name} {
+    write_db $::build_dir/$name.odb
+    write_def $::build_dir/$name.def
+    write_verilog $::build_dir/$name.v
+}
+
+# Reads the constraints if they exist yet, and says so either way.
+proc read_constraints {} {
+    if {![file exists $::sdc_file]} {
+        puts "no constraints at $::sdc_file: placement is not timing-driven"
+        return 0
+    }
+    read_sdc $::sdc_file
+    source $::rc_script
+    return 1
+}
+
+# QUERIES
+proc instances_of {master_name} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master_name} {
+            lappend found [list [$inst getName] $inst]
+        }
+    }
+    lmap pair [lsort -dictionary -index 0 $found] {lindex $pair 1}
+}
+
+# The group of a partition is the index of the rx clock port that reaches it.
+proc partitions_by_group {} {
+    set partitions {}
+    foreach inst [instances_of [lindex $::block_masters 0]] {
+        set port [[lindex [[[$inst findITerm rx_clk] getNet] getBTerms] 0] getName]
+        regexp {(\d+)$} $port -> group
+        lappend partitions [list $group $inst]
+    }
+    lmap pair [lsort -integer -index 0 $partitions] {lindex $pair 1}
+}
+
+# The clock pin is traced back through buffers, inverters and clock gates to a
+# port. A flop behind an odd number of inverters shifts on the falling edge.
+proc clock_root {iterm} {
+    set inverted 0
+    for {set depth 0} {$depth < 32} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            return {}
+        }
+        set ports [$net getBTerms]
+        if {[llength $ports]} {
+            return [list [[lindex $ports 0] getName] [expr {$inverted % 2}]]
+        }
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver $candidate
+            }
+        }
+        if {$driver eq ""} {
+            return {}
+        }
+        set inst [$driver getInst]
+        set clock_pin [$inst findITerm CLK]
+        if {$clock_pin eq "NULL"} {
+            set inputs [lmap term [$inst getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]
+            if {[llength $inputs] != 1} {
+                return {}
+            }
+            set clock_pin [lindex $inputs 0]
+            if {[string match *inv* [[$inst getMaster] getName]]} {
+                incr inverted
+            }
+        }
+        set iterm $clock_pin
+    }
+    return {}
+}
+
+# Synchronizer stages are found by name, matched without the escapes.
+proc first_stage {inst} {
+    string match $::sync_first_stage [string map {\\ {}} [$inst getName]]
+}
+
+proc sync_stage {inst} {
+    string match $::sync_stage [string map {\\ {}} [$inst getName]]
+}
+
+# The merge SRAM of a group is the first one reached from its eq_data pins.
+proc merge_srams_by_group {srams partitions} {
+    set order {}
+    foreach inst $partitions {
+        set frontier {}
+        foreach iterm [$inst getITerms] {
+            if {[string match eq_data* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+                lappend frontier [$iterm getNet]
+            }
+        }
+        set seen [dict create]
+        set found ""
+        for {set depth 0} {$depth < 8 && $found eq ""} {incr depth} {
+            set next {}
+            foreach net $frontier {
+                foreach load [$net getITerms] {
+                    set cell [$load getInst]
+                    if {![$load isInputSignal] || [dict exists $seen $cell]} continue
+                    dict set seen $cell 1
+                    if {$cell in $srams} {
+                        set found $cell
+                        break
+                    }
+                    foreach out [$cell getITerms] {
+                        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                            lappend next [$out getNet]
+                        }
+                    }
+                }
+                if {$found ne ""} break
+            }
+            set frontier $next
+        }
+        if {$found eq ""} {
+            error "no merge SRAM is reached from the eq_data pins of [$inst getName]"
+        }
+        lappend order $found
+    }
+    if {[llength [lsort -unique $order]] != [llength $partitions]} {
+        error "two partitions reach the same merge SRAM"
+    }
+    return $order
+}
+
+# The top's TopMetal1 straps repeat at a whole fraction of the partition pitch,
+# placed so that one VDD and VSS pair runs up the middle of each channel between
+# partitions. Returns the pitch and the offset of the first VDD strap's centre
+# from the core's west edge, both on the 5 nm grid.
+proc channel_straps {partitions core_left} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set first [[lindex $partitions 0] getBBox]
+    set second [[lindex $partitions 1] getBBox]
+    set pitch [expr {([$second xMin] - [$first xMin]) / double($dbu) / $::topmetal1_per_partition}]
+    set pair [expr {$::topmetal1_width + $::topmetal1_spacing}]
+    set channel_centre [expr {([$first xMax] + [$second xMin]) / 2.0 / $dbu}]
+    set pitch [expr {round($pitch * 200) / 200.0}]
+    set offset [expr {round(fmod($channel_centre - $pair / 2 - $core_left, $pitch) * 200) / 200.0}]
+    list $pitch $offset
+}
