@@ -1,0 +1,286 @@
+LEVELS  = rrc_group rrc_top
+BUILD   = build
+SIGNOFF = signoff
+SIGNOFF_JOBS = 8
+
+.PHONY: all rtl-lint bench synth early ci signoff views clean equivalence
+.DELETE_ON_ERROR:
+.SECONDARY:
+
+all: synth
+
+include tools/tools.mk
+
+# KIT
+PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+KIT       = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+
+# The platform's LEFs are the ones that sign-off reads. Its technology LEF names
+# the generated vias differently from the kit's copy, so a layout made with the
+# kit's copy cannot be read back.
+PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+TECH_LEF  = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+CELL_LEF  = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+CELL_LIB  = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+CELL_MODELS = $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+SRAM_DIR  = $(KIT)/sg13g2_sram
+SRAM_CORE_MODELS = $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+
+# Latches, tri-state drivers, scan flops (placed by the scan step), the plain
+# clock gate, and cells that the layout places itself are kept out of synthesis.
+DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf* \
+	sg13g2_dlh* sg13g2_dll* sg13g2_ebufn* sg13g2_einvn* sg13g2_antennanp \
+	sg13g2_fill* sg13g2_decap* sg13g2_dlygate*
+
+# LEVELS
+MACROS_rrc_group = RM_IHPSG13_2P_512x32_c2_bm_bist
+MACROS_rrc_top   = RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
+BLACKBOX_rrc_top = rrc_group
+CLOCKS_rrc_group = core_clk rx_clk
+CLOCKS_rrc_top   = core_clk cfg_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3
+
+# Macros of the whole RTL below a level, those inside its hardened blocks included
+RTL_MACROS_rrc_group = $(MACROS_rrc_group)
+RTL_MACROS_rrc_top   = $(MACROS_rrc_top) $(MACROS_rrc_group)
+
+design_files = $(shell jq -r '.files[]' designs/$(1).json)
+macro_libs   = $(foreach macro,$(MACROS_$(1)),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+macro_lefs   = $(foreach macro,$(MACROS_$(1)),$(SRAM_DIR)/lef/$(macro).lef)
+macro_models = $(foreach macro,$(MACROS_$(1)),$(SRAM_DIR)/verilog/$(macro).v)
+
+# CONTENT STAMPS
+# A stamp holds the hash of its inputs and changes only when they do, so a
+# stage reruns on a change of content and never on a touched file.
+# $(call write_stamp,FILES,SETTINGS)
+write_stamp = mkdir -p $(@D) && { sha256sum $(1) && echo '$(2)'; } | sha256sum > $@.new && \
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+FORCE:
+
+# RTL LINT
+LINT_CELLS = sg13g2_slgcp_1
+
+rtl-lint: $(foreach level,$(LEVELS),$(BUILD)/$(level)/lint/lint.log)
+
+$(BUILD)/%/lint/inputs.sha: FORCE
+	@$(call write_stamp,$(call design_files,$*) $(CELL_MODELS) $(call macro_models,$*) tools/tools.mk,$(LINT_CELLS))
+
+$(BUILD)/%/lint/lint.log: $(BUILD)/%/lint/inputs.sha
+	$(call lint_rtl,$*,$(LINT_CELLS) $(RTL_MACROS_$*),$(CELL_MODELS) $(foreach macro,$(RTL_MACROS_$*),$(SRAM_DIR)/verilog/$(macro).v),$(call design_files,$*),$@.new)
+	mv $@.new $@
+
+# SYNTHESIS
+# The constraints source the sign-off helpers for port budgets from this folder.
+SDC_HELPERS = /opt/signoff
+
+synth: $(foreach level,$(LEVELS),synth-$(level))
+
+synth-%: $(BUILD)/%/synth/netlist.v $(BUILD)/%/synth/counts.txt
+	@cat $(BUILD)/$*/synth/counts.txt
+
+$(BUILD)/%/synth/inputs.sha: FORCE
+	@$(call write_stamp,$(call design_files,$*) constraints/$*.func.sdc constraints/$*.shared.sdc \
+		$(SYNTH_SCRIPT),$(DONT_USE) $(SYNTH_PARAMETERS) $(SYNTH_THREADS) $(value synthesize))
+
+$(BUILD)/%/synth/netlist.v: $(BUILD)/%/synth/inputs.sha
+	rm -rf $(@D)/stages $(@D)/netlist.v
+	SYNTH_TOP=$* SYNTH_OUT=$(@D) \
+	SYNTH_LIBS="$(CELL_LIB) $(call macro_libs,$*)" \
+	SYNTH_TECH_LEF=$(TECH_LEF) \
+	SYNTH_DONT_USE="$(DONT_USE)" \
+	SYNTH_THREADS=$(SYNTH_THREADS) \
+	SYNTH_BLACKBOX="$(BLACKBOX_$*)" \
+	SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)" \
+	SYNTH_FILES="$(call design_files,$*)" \
+	SYNTH_SDC=constraints/$*.func.sdc \
+	SYNTH_SDC_DIR=$(SDC_HELPERS) \
+	$(call synthesize,$(@D))
+
+$(BUILD)/%/synth/counts.txt: $(BUILD)/%/synth/netlist.v
+	$(call count_cells,$(@D)/cells.txt,$@)
+
+# LAYOUT
+include flow/layout.mk
+
+# EQUIVALENCE
+# The placed partition is proved against its RTL in functional mode, with the
+# scan outputs taken off both sides since the chains are stitched in the layout.
+EQ_LEVEL   = rrc_group
+EQ_NETLIST = $(BUILD)/$(EQ_LEVEL)/$(EQ_STAGE).v
+EQ_DIR     = $(BUILD)/$(EQ_LEVEL)/equivalence
+
+equivalence: $(EQ_DIR)/passed
+
+$(EQ_NETLIST): $(BUILD)/$(EQ_LEVEL)/$(EQ_STAGE).def
+	printf '%s\n' $(foreach lef,$(TECH_LEF) $(CELL_LEF) $(call macro_lefs,$(EQ_LEVEL)),'read_lef $(lef)') \
+		'read_def $<' 'write_verilog $@' | $(call run_router,$@.log)
+
+$(EQ_DIR)/passed: $(EQ_NETLIST) $(BUILD)/$(EQ_LEVEL)/synth/netlist.v $(EQ_TEMPLATE)
+	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
+	$(call eq_reference,$(EQ_LEVEL),$(CELL_LIB) $(call macro_libs,$(EQ_LEVEL)),,scan_out,$(EQ_DIR)/in/ref.v,$(call design_files,$(EQ_LEVEL)))
+	sed -e 's/^\(  *\)output \(\[[0-9:]*\] \)\?scan_out;/\1wire \2scan_out;/' \
+	    -e '/^module /,/);/{s/\bscan_out\b, *//;s/, *scan_out\b//}' \
+	    $(EQ_NETLIST) > $(EQ_DIR)/in/netlist.v
+	cp -r $(BUILD)/$(EQ_LEVEL)/synth/stages $(EQ_DIR)/in/stages
+	sed -e 's|@TOP@|$(EQ_LEVEL)|' \
+	    -e "s|@LIBS@|$(foreach lib,$(CELL_LIB) $(call macro_libs,$(EQ_LEVEL)),'$(lib)',)|" \
+	    -e "s|@CLOCKS@|$(foreach clock,$(CLOCKS_$(EQ_LEVEL)),'$(clock)',)|" \
+	    -e 's|,\]|]|g' $(EQ_TEMPLATE) > $(EQ_DIR)/job.yaml
+	$(call eq_run,$(EQ_DIR))
+	touch $@
+
+# BENCH
+# Each entry of the bench's plusargs is one run of the simulator, with the core
+# period appended last as sign-off does. The speed-extreme bench has a top of its
+# own and runs once after them.
+BENCH_DIR    = $(BUILD)/bench
+BENCH_TOP    = $(shell jq -r '.bench.top' designs/rrc_top.json)
+BENCH_FILES  = $(call design_files,rrc_top) $(shell jq -r '.bench.files[]' designs/rrc_top.json)
+BENCH_PERIOD = $(shell jq -r '.clocks[0].period_ns' designs/rrc_top.json)
+SPEED_TOP    = rrc_speed_tb
+SPEED_FILE   = tb/rrc_speed_tb.sv
+BENCH_SEED  ?= 1
+
+bench: $(BENCH_DIR)/passed
+
+$(BENCH_DIR)/inputs.sha: FORCE
+	@$(call write_stamp,$(BENCH_FILES) $(SPEED_FILE) designs/rrc_top.json,$(BENCH_SEED) $(value simulate))
+
+$(BENCH_DIR)/files.f: $(BENCH_DIR)/inputs.sha
+	printf '%s\n' $(CELL_MODELS) $(SRAM_CORE_MODELS) $(foreach macro,$(RTL_MACROS_rrc_top),$(SRAM_DIR)/verilog/$(macro).v) \
+		$(BENCH_FILES) $(SPEED_FILE) > $@
+
+$(BENCH_DIR)/passed: $(BENCH_DIR)/files.f
+	rm -f $@ $(BENCH_DIR)/*.log
+	@{ jq -r '.bench.plusargs[] | "$(BENCH_TOP) " + .' designs/rrc_top.json; echo "$(SPEED_TOP)"; } > $(BENCH_DIR)/runs.txt
+	@failed=0; number=0; \
+	while read -r top plusargs; do \
+	  number=$$((number + 1)); log=$(BENCH_DIR)/run$$number.log; \
+	  if $(call simulate,$(BENCH_DIR)/files.f,$$top,$(BENCH_SEED),$$plusargs +period_ns=$(BENCH_PERIOD),$$log) \
+	     && grep -qx 'BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then echo "pass $$top $$plusargs"; \
+	  else echo "FAIL $$top $$plusargs ($$log)"; failed=$$((failed + 1)); fi; \
+	done < $(BENCH_DIR)/runs.txt; \
+	echo "bench: $$((number - failed)) passed, $$failed failed"; \
+	test $$number -gt 0 && test $$failed -eq 0
+	touch $@
+
+# EARLY CHECKS
+# The partition is judged on its placed DEF, the top on its synthesized netlist.
+EARLY_INPUT_rrc_group = $(BUILD)/rrc_group/$(EQ_STAGE).def
+EARLY_INPUT_rrc_top   = $(BUILD)/rrc_top/synth/netlist.v
+
+early: $(foreach level,$(LEVELS),early-$(level))
+
+early-%: FORCE
+	$(MAKE) --no-print-directory $(EARLY_INPUT_$*)
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) --early $(EARLY_INPUT_$*)
+
+# CHECKS
+# Any group of sign-off checks on one level, each group in a folder of its own:
+# make checks-rrc_group CHECKS=lock,design,bench
+comma  := ,
+CHECKS ?= lock,design,bench
+
+checks-%: FORCE
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) --only $(CHECKS) \
+		--out $(BUILD)/signoff/$*.$(subst $(comma),-,$(CHECKS))
+
+# The legalized placement of the partition holds its macros, its supplies and
+# the structure of its crossings.
+placed-rrc_group: $(BUILD)/rrc_group/detail_place.def FORCE
+	$(SIGNOFF) run signoff/rrc_group.toml -j $(SIGNOFF_JOBS) --only macros,grid,crossings \
+		-D layout=$(BUILD)/rrc_group/detail_place --out $(BUILD)/signoff/rrc_group.placed
+
+# CI
+# Mutants join the checks once the bench passes: make ci CI_CHECKS=lock,design,bench,mutants
+CI_CHECKS ?= lock,design,bench
+CI_STEPS = $(foreach level,$(LEVELS),checks-$(level)) detail_place-rrc_group placed-rrc_group \
+	equivalence $(foreach level,$(LEVELS),early-$(level)) check-floorplan-rrc_group
+
+ci: FORCE
+	@mkdir -p $(BUILD)/ci
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step CHECKS=$(CI_CHECKS); then passed=$$((passed + 1)); \
+	  else echo "== $$step failed"; failed=$$((failed + 1)); fi; \
+	done; \
+	echo "$$passed passed, $$failed failed" | tee $(BUILD)/ci/summary.txt; \
+	test $$failed -eq 0
+
+# VIEWS
+# Hand-off views of a level from its final layout and its sign-off run: GDS,
+# abstract LEF, a Liberty model for each corner, the netlist and parasitics that
+# sign-off extracted, and the constraints. Each model is written in a session
+# with one corner loaded, since a session with several gives every model the
+# slow corner's clock-to-output. The models are timed without the input drivers,
+# which the level above already counts at its own pins.
+FINAL_STAGE ?= final
+VIEW_CORNERS = slow typ fast
+CELL_CORNER_slow = slow_1p08V_125C
+CELL_CORNER_typ  = typ_1p20V_25C
+CELL_CORNER_fast = fast_1p32V_m40C
+SRAM_CORNER_slow = slow_1p08V_125C
+SRAM_CORNER_typ  = typ_1p20V_25C
+SRAM_CORNER_fast = fast_1p32V_m55C
+BLOCK_LEFS_rrc_top = $(BUILD)/rrc_group/views/rrc_group.lef
+BLOCK_LIBS_rrc_top = $(BUILD)/rrc_group/views/rrc_group.$(1).lib
+
+corner_libs = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$(CELL_CORNER_$(2)).lib \
+	$(foreach macro,$(MACROS_$(1)),$(SRAM_DIR)/lib/$(macro)_$(SRAM_CORNER_$(2)).lib) $(call BLOCK_LIBS_$(1),$(2))
+level_lefs  = $(TECH_LEF) $(CELL_LEF) $(call macro_lefs,$(1)) $(BLOCK_LEFS_$(1))
+
+views: $(foreach level,$(LEVELS),views-$(level))
+
+define level_views
+views-$(1): $(foreach view,gds lef v $(foreach corner,$(VIEW_CORNERS),$(corner).lib),$(BUILD)/$(1)/views/$(1).$(view)) FORCE
+	cp constraints/$(1).func.sdc constraints/$(1).shift.sdc constraints/$(1).shared.sdc $(BUILD)/$(1)/views/
+	cp $(BUILD)/signoff/$(1)/parasitics/*.spef $(BUILD)/$(1)/views/
+
+$(BUILD)/$(1)/views/$(1).gds: $(BUILD)/$(1)/$(FINAL_STAGE).gds
+	mkdir -p $$(@D) && cp $$< $$@
+
+$(BUILD)/$(1)/views/$(1).v: $(BUILD)/signoff/$(1)/layout/final.v
+	mkdir -p $$(@D) && cp $$< $$@
+
+$(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/$(FINAL_STAGE).def
+	mkdir -p $$(@D)
+	printf '%s\n' $$(foreach lef,$$(call level_lefs,$(1)),'read_lef $$(lef)') 'read_def $$<' \
+		'write_abstract_lef -bloat_occupied_layers $$@' | $$(call run_router,$$@.log)
+
+$(BUILD)/$(1)/views/timing/$(1).func.sdc: constraints/$(1).func.sdc constraints/$(1).shared.sdc
+	mkdir -p $$(@D)
+	sed '/set_driving_cell/d' constraints/$(1).shared.sdc > $$(@D)/$(1).shared.sdc
+	cp constraints/$(1).func.sdc $$@
+endef
+$(foreach level,$(LEVELS),$(eval $(call level_views,$(level))))
+
+define view_model
+$(BUILD)/$(1)/views/$(1).$(2).lib: $(BUILD)/$(1)/$(FINAL_STAGE).def $(BUILD)/$(1)/views/timing/$(1).func.sdc \
+		$(call BLOCK_LIBS_$(1),$(2))
+	printf '%s\n' $$(foreach lef,$$(call level_lefs,$(1)),'read_lef $$(lef)') \
+		$$(foreach lib,$$(call corner_libs,$(1),$(2)),'read_liberty $$(lib)') 'read_def $$<' \
+		'set ::clock_tree_built 1' 'read_sdc $(BUILD)/$(1)/views/timing/$(1).func.sdc' \
+		$$(foreach spef,$$(wildcard $(BUILD)/signoff/$(1)/parasitics/*$$(CELL_CORNER_$(2))*.spef),'read_spef $$(spef)') \
+		'write_timing_model -library_name $(1)_$(2) $$@' | $$(call run_router,$$@.log)
+endef
+$(foreach level,$(LEVELS),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_model,$(level),$(corner)))))
+
+# SIGN-OFF
+# Every level is built from its sources to GDS. The partition is signed off
+# whole and its views written, then the top follows, since its levels check
+# reads the partition's run.
+PROJECT_CHECKS ?= $(foreach level,$(LEVELS),check-floorplan-$(level))
+
+signoff: FORCE
+	$(MAKE) $(BUILD)/rrc_group/$(FINAL_STAGE).gds
+	$(SIGNOFF) run signoff/rrc_group.toml -j $(SIGNOFF_JOBS)
+	$(MAKE) views-rrc_group
+	$(MAKE) $(BUILD)/rrc_top/$(FINAL_STAGE).gds
+	$(SIGNOFF) run signoff/rrc_top.toml -j $(SIGNOFF_JOBS)
+	$(MAKE) views-rrc_top $(PROJECT_CHECKS)
+
+clean:
+	rm -rf $(BUILD)/rrc_group $(BUILD)/rrc_top $(BUILD)/bench $(BUILD)/ci $(BUILD)/signoff

@@ -1,0 +1,102 @@
+{
+  "top": "rrc_group",
+  "files": [
+    "rtl/rrc_clock_gate.sv",
+    "rtl/rrc_sync.sv",
+    "rtl/rrc_reset_sync.sv",
+    "rtl/rrc_sram_2p_512x32.sv",
+    "rtl/rrc_elastic_buffer.sv",
+    "rtl/rrc_sync_mark.sv",
+    "rtl/rrc_transpose.sv",
+    "rtl/rrc_deskew_window.sv",
+    "rtl/rrc_deskew.sv",
+    "rtl/rrc_equalizer.sv",
+    "rtl/rrc_group.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 8.68,
+      "target_ns": 8.68
+    },
+    {
+      "port": "rx_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rx_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "rrc_tb",
+    "files": [
+      "rtl/rrc_sram_1p_256x32.sv",
+      "rtl/rrc_sram_1p_512x64.sv",
+      "rtl/rrc_skew_group.sv",
+      "rtl/rrc_skew_history.sv",
+      "rtl/rrc_skew_tracker.sv",
+      "rtl/rrc_read_control.sv",
+      "rtl/rrc_merge_slice.sv",
+      "rtl/rrc_merge.sv",
+      "rtl/rrc_retry_cmd.sv",
+      "rtl/rrc_det_out.sv",
+      "rtl/rrc_axi_regs.sv",
+      "rtl/rrc_core_regs.sv",
+      "rtl/rrc_top.sv",
+      "model/rrc_model.sv",
+      "tb/rrc_tb_pkg.sv",
+      "tb/rrc_harness.sv",
+      "tb/rrc_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_group0",
+    "plusargs": [
+      "+test=workload",
+      "+test=rate_overrun",
+      "+test=stall_overrun",
+      "+test=resets",
+      "+test=reset_sweep",
+      "+test=marks",
+      "+test=offsets",
+      "+test=reread",
+      "+test=backpressure",
+      "+test=registers",
+      "+test=coefficients",
+      "+test=merge"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/rrc_model.sv",
+  "macros": [
+    "RM_IHPSG13_2P_512x32_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/rrc_group.cfg.tcl",
+    "sdc": [
+      "constraints/rrc_group.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

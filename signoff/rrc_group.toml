@@ -1,0 +1,84 @@
+include = "signoff/rrc_group.limits.toml"
+design = "designs/rrc_group.json"
+
+# CI judges the macros and the grid of the placed partition with
+# -D layout=build/rrc_group/global_place.
+[vars]
+layout = "build/rrc_group/final"
+
+[files]
+synth = "build/rrc_group/synth/netlist.v"
+def = "$layout.def"
+gds = "build/rrc_group/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rrc_group.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rrc_group.shift.sdc"]
+
+# PORT BUDGETS
+# Partition ports other than the rx bus are registered at both ends, and the top
+# takes 60% of the period at the pin (design plan, Partition port budgets).
+[[timing.port]]
+name = ["cfg_*", "rd_*", "skew_*", "avail_*", "mark_*", "eq_*", "stat_*", "scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 5.2]
+output_ns = [0.0, 5.2]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 24.0]
+output_ns = [0.0, 24.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 20.0
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+# The top's memories, which the bench simulates around the partition
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the chains stitched after placement"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_buffer.write_gray_q", "u_buffer.read_gray_q"]
+reason = "Gray pointers of the elastic buffer, launched straight into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_buffer.rx_request_q", "u_buffer.core_running_q", "u_buffer.overflow_event_q", "u_buffer.dropped_event_q"]
+reason = "levels of the start handshake and status events, each held for two rx cycles"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_buffer.g_entry*.vector_q"]
+reason = "entries are read on core_clk only below the synchronized write pointer"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "rx_rst_n"]
+modes = ["func"]
+reason = "asynchronous resets, each released through the reset synchronizer of its own clock"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "rx_rst_n"]
+modes = ["shift"]
+reason = "scan_mode hands the reset pins straight to the flops, so shifting never pulses a reset"

@@ -1,0 +1,77 @@
+include = "signoff/rrc_top.limits.toml"
+design = "designs/rrc_top.json"
+related_clocks = [["core_clk", "cfg_clk"]]
+
+# The partition's views and the top's layout. Before the partition is routed,
+# views written from its placement can stand in with -D views=FOLDER.
+[vars]
+views = "build/rrc_group/views"
+layout = "build/rrc_top/final"
+
+[files]
+synth = "build/rrc_top/synth/netlist.v"
+def = "$layout.def"
+gds = "build/rrc_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rrc_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rrc_top.shift.sdc"]
+
+# PORT BUDGETS
+# The tester gets 40% of a chain's period at the top's scan pins, and every port
+# 40% of the shift period (design plan, Partition port budgets).
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 3.472]
+output_ns = [0.0, 3.472]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "rrc_group"
+lef = "$views/rrc_group.lef"
+gds = "$views/rrc_group.gds"
+lib = { slow = "$views/rrc_group.slow.lib", typical = "$views/rrc_group.typ.lib", fast = "$views/rrc_group.fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the chains stitched after placement"
+
+# CROSSINGS
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "rx_rst_n0", "rx_rst_n1", "rx_rst_n2", "rx_rst_n3"]
+to = ["u_group*.core_rst_n", "u_group*.rx_rst_n"]
+reason = "each partition synchronizes its own resets, which its own run judges"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "asynchronous resets, each released through the reset synchronizer of its own clock"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "cfg_rst_n", "rx_rst_n0", "rx_rst_n1", "rx_rst_n2", "rx_rst_n3"]
+modes = ["shift"]
+reason = "scan_mode hands the reset pins straight to the flops, so shifting never pulses a reset"
