@@ -249,3 +249,246 @@ Static IR drop
 The 3% limit per rail is shared out as 2.0% in the partition and 1.0% in the
 top, since the drops add. The partition grid runs on Metal5 and TopMetal1 and
 the top feeds it from TopMetal2.
+
+Partition port budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every partition port other than the rx bus is registered at both ends, with a
+top register at the far end of up to 2.5 mm of wire. We split each such path at
+the partition pin and count both halves from the mean clock arrival at the
+partition's registers, so the partition's own insertion delay stays out of the
+budget. The figures are for the slow corner with the 5% late derate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part of the path
+     - ns
+   * - clock skew between the top register and the partition, at most
+     - 0.7
+   * - clock-to-output of the launching flop
+     - 0.3
+   * - 2.5 mm of repeated wire on Metal2 to Metal5, with detours
+     - 2.0
+   * - partition pin to its input register
+     - 0.4
+   * - setup of the capturing flop
+     - 0.2
+   * - setup uncertainty of ``core_clk``
+     - 0.26
+
+The top's side needs 0.7 + 0.3 + 2.0 = 3.0 ns and the partition's side
+0.4 + 0.2 = 0.6 ns, which leaves 8.68 - 0.26 - 3.6 = 4.8 ns to share. We give
+the top 60% of the period at the pin, 5.2 ns, as input delay for the
+partition's inputs and as output delay for its outputs. The top then keeps
+2.2 ns of margin, and the partition has 8.68 - 5.2 - 0.26 = 3.2 ns from the pin
+to its register or from its register to the pin, of which it needs about
+0.7 ns. The larger share goes to the top because the long wire is there.
+
+The minimum delays are 0.0 ns at the pin. The fast corner's clock-to-output and
+the shortest route between the levels stay above the fast corner's share of
+the skew, since the top's sinks are balanced to the partition's internal
+latency. Flat timing across the hierarchy confirms hold at the boundary.
+
+The scan ports follow the same rule on their chain's clock: 60% of the period
+at the partition pin (5.2 ns on ``core_clk`` and 6.0 ns on ``rx_clk`` in
+function mode) and 40% at the top's pins for the tester. In shift mode every
+port of the partition gets 24.0 ns and every port of the top 16.0 ns, so the
+8 ns between them covers the unregistered feed of a chain across the top,
+about 3 ns for 3 mm. In function mode the scan ports carry no data and only
+keep the rule.
+
+Floorplan
+---------
+
+The strip, the partition and the top's band are sized from the first synthesis
+of both levels. Utilization is standard-cell plus SRAM area over a level's own
+core area, and the top's own core leaves out the four partition footprints.
+Cell area counts every flop at the size of its scan twin, since the flops are
+swapped before placement, and one ``sg13g2_buf_4`` of the scan-enable tree for
+every seven scan loads. ``make strip`` repeats the derivation
+(``flow/strip.py``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``rrc_group``
+     - ``rrc_top``
+   * - cells with scan (um2)
+     - 525,309 (5,523 flops)
+     - 452,348 (4,061 flops)
+   * - SRAMs (um2)
+     - 301,300
+     - 699,387
+   * - utilization
+     - 53%
+     - 50%
+   * - own core (um2)
+     - 1,559,640
+     - 2,303,469
+
+Both levels have a core margin of 7.68 um (16 sites) across and 7.56 um (two
+rows) up and down, and the partitions stand 20.16 um apart. With *W* the
+partition's width:
+
+* the partition's core height is its core area over *W* - 15.36 um, rounded up
+  to whole rows;
+* the top's core is 4 *W* + 3 x 20.16 um wide, and its height holds the top's
+  own core and the four partition footprints;
+* the strip, margins included, is five times as wide as it is high.
+
+We take *W* = 1644.00 um, which gives a partition of 1644.00 by 975.24 um, a
+band of 340.2 um under the partitions and a strip of 6651.8 by 1330.6 um
+(5.00:1). The strip is about 7% larger each way than the first estimate of
+6.2 by 1.24 mm, because the partition synthesized to 22,400 cells and the top
+to 23,400, against 18,000 and 13,000 planned. The band leaves 149 um between the merge SRAMs'
+pins and the partitions' south edge.
+
+Partition
+~~~~~~~~~
+
+* The two deskew SRAMs sit in the north corners of the core, flush with its
+  north edge, in orientation R0, so their pins on the bottom edge face the
+  logic. The rx channel between them is 100 um wide and centred.
+* The north edge carries the 67 rx pins on Metal4 at 1.44 um, centred on the
+  channel, with ``rx_clk`` in the middle.
+* The south edge carries the 319 other pins on Metal4 at 1.44 um. ``core_clk``
+  is at the centre with ``eq_data`` and ``eq_valid`` around it, the register,
+  status and scan ports to the west and the tracker and read-control ports
+  (``mark_*``, ``skew_*``, ``avail_*``, ``rd_*``) to the east.
+* Rows stop 10 um short of every SRAM, and row pieces narrower than 40 um are
+  cut. A soft blockage covers the rx channel from 10 um below the SRAMs to the
+  north core edge, so the placer leaves the channel to the rx bus and puts the
+  input registers at its mouth.
+
+Top
+~~~
+
+* The partitions sit in a row under the north core edge in orientation R0, in
+  group order (the group of an instance is that of the ``rx_clk``\ *g* port
+  that reaches it). The 20.16 um channels hold no rows.
+* The merge SRAMs sit on the south core edge in orientation MX, pins facing the
+  partitions. Each is centred under the partition whose ``eq_data`` pins reach
+  it first; merge SRAMs 1 and 2 move 60.48 um outward. This leaves a centre
+  gap of 1000.6 um, where the two history SRAMs sit side by side on the south
+  edge, also MX, with 55.8 um beside each of them.
+* The AXI register file and the reset synchronizer of ``cfg_rst_n`` are held
+  in a region between the west core edge and merge SRAM 0.
+* Each rx pin of the north edge is straight above the partition pin that it
+  feeds (Metal4). ``make north-pins`` writes their order west to east into
+  ``build/rrc_top/north_pins.txt`` (``flow/north_pins.tcl``).
+* ``core_clk`` is on Metal4 at the south edge centre, between the history
+  SRAMs. The south edge carries, on TopMetal1 at 6.56 um, the 64 bits of
+  ``det_data`` of each group with the group's eight scan ports under its merge
+  SRAM, and the detector, retry and reset ports and scan chains 16 to 18
+  around the centre. Pin slots that would meet a TopMetal1 strap are skipped.
+* The west edge carries the AXI ports, ``cfg_clk``, ``cfg_rst_n`` and scan
+  chain 19 on Metal3, centred on the band.
+
+Power grid
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - layer
+     - straps
+   * - both
+     - Metal1
+     - rails of 0.44 um on the rows
+   * - ``rrc_group``
+     - TopMetal1
+     - 4.0 um at 37.8 um, centred on the core, out to the die edge as the
+       supply pins
+   * - ``rrc_top``
+     - TopMetal1
+     - 2.2 um with 2.0 um between VDD and VSS, at a 44th of the partition
+       pitch (37.8 um), so that one pair runs up the middle of each channel
+   * - ``rrc_top``
+     - TopMetal2
+     - 4.0 um at 75.6 um across the whole strip, as the supply pins, with vias
+       to the partitions' TopMetal1 pins where they cross
+   * - both
+     - Metal5
+     - 1.6 um at 20 um over each SRAM, with vias to its Metal4 pins (``VDD!``,
+       ``VDDARRAY!``, ``VSS!``) and up to TopMetal1
+
+Partition signals stay on Metal2 to Metal5 and the top's on Metal2 to
+TopMetal1, so TopMetal2 carries only the top's grid. The channel straps join
+the TopMetal2 straps over the partitions to those of the band. At placement,
+with the default activity of 0.1 at the slow corner and the grid fed from its
+top straps, the worst static drop is 0.15% in the partition and 0.46% in the
+top, against shares of 2.0% and 1.0%.
+
+Scan
+~~~~
+
+The flops are swapped for their scan twins after the floorplan and stitched by
+location after a quick first placement. The flops of one clock are cut into as
+many slices from west to east as the clock has chains, and each slice is walked
+in upright bands of about 40 um, north and south in turn, with an even number of
+bands so that the chain ends near the south edge. The stages of a synchronizer
+stay together, so no chain ends on a first stage and every stage but the last
+feeds only the next. ``scan_en`` drives a tree of ``sg13g2_buf_4`` with at most
+eight loads on each net.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - chain
+     - clock
+     - flops
+   * - ``rrc_group``
+     - 0, 1, 2
+     - ``core_clk``
+     - 1646, 1638, 1638
+   * - ``rrc_group``
+     - 3
+     - ``rx_clk``
+     - 601
+   * - ``rrc_top``
+     - 16, 17, 18
+     - ``core_clk``
+     - 1301, 1302, 1303
+   * - ``rrc_top``
+     - 19
+     - ``cfg_clk``
+     - 155
+
+Floorplan check
+~~~~~~~~~~~~~~~
+
+``make check-floorplan-LEVEL`` (``flow/check_floorplan.tcl``) reads a level's
+placed DEF and fails on each of these misses:
+
+* utilization more than 2 points below or 3 points above the level's target,
+  since the repair after placement adds about two points;
+* a row within 10 um of an SRAM or partition, a row in a channel between
+  partitions, no soft blockage over the rx channel, or more than 1% of the
+  cells in it;
+* deskew SRAMs that are not R0 on the north core edge, or an rx channel that
+  is not 100 um +- 10% wide and centred;
+* partitions out of group order, not R0 or not under the north core edge, or
+  channels over 30 um;
+* merge and history SRAMs that are not MX on the south core edge, merge SRAMs
+  0 and 3 more than a site off their partition's centre, merge SRAMs 1 and 2
+  not 40 to 90 um outward, history SRAMs outside the centre gap or off its
+  centre, or register file cells east of merge SRAM 0;
+* a strip outside 5:1 +- 0.25;
+* a pin on the wrong edge or span, a top rx pin more than 0.5 um off its
+  partition pin, ``core_clk`` off the south edge centre, a signal pin above the
+  level's top routing layer, a pin whose track meets a supply strap, or a
+  supply pin off the level's supply layer;
+* a scan chain with flops of another clock, a chain that forks, misses its
+  ``scan_out`` or ends on a synchronizer's first stage, a synchronizer stage
+  whose next stage does not follow it in the chain, a scan flop in no chain, a
+  scan enable pin off the ``scan_en`` tree, or a net of that tree with more
+  than eight loads;
+* routing layers in the flow's settings other than the limits' top layer and
+  supply layer, a cell with a supply pin on no net, grid shapes above the
+  supply layer, an SRAM with fewer than two Metal5 straps of each net across
+  it, or a partition with fewer than two TopMetal2 straps of each net across
+  it.
