@@ -354,10 +354,13 @@ Back-pressure and throughput
 
 Whenever the next words are buffered and ``det_ready`` is high, one word leaves
 per core cycle. With ``det_ready`` low, the block stops its read within a few
-cycles and loses or repeats no word. The read side may lag the write side by up
-to the deskew buffer's 512 samples less one codeword's slack; beyond that the
-group overruns (see Faults). A read starts with the samples of every track
-buffered, so the samples arrive at the rate of the tape.
+cycles and loses or repeats no word. The tracker keeps one measured codeword
+ahead of the read, so the read may lag the marks by up to one codeword: when
+the marks of codeword *j* + 2 of a group begin to arrive before codeword *j* has
+started, the read ends as for a fault (lag fault, see Faults). A lag within one
+codeword is also bounded by the deskew buffer's 512 samples per track, so with
+*S* = 512 the group overruns first. A read starts with the samples of every
+track buffered, so the samples arrive at the rate of the tape.
 
 Faults
 ~~~~~~
@@ -369,7 +372,8 @@ Faults
   still needs. The vector and every later one is not written until the group
   starts again (counted in ``DROP_COUNT``\ *g*), and ``EB_STATUS.overrun``\ *g*
   is set.
-* A group stops delivering when its rx side is in reset or it has overrun. Read
+* A group stops delivering when its rx side is in reset or it has overrun, and
+  the tracker falls behind when the read lags by more than one codeword. Read
   control then ends the read as for a new command (words already on
   ``det_data`` are still sent), sets ``STATUS.resync`` and counts
   ``RESYNC_COUNT``. The read restarts without a command: each group waits for
