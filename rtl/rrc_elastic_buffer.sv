@@ -100,6 +100,8 @@ module rrc_elastic_buffer (
   assign full        = write_gray_q == {~read_gray_rx[3:2], read_gray_rx[1:0]};
   assign write       = rx_accept && rx_valid && !full;
 
+  // This gate and the entry gates stay closed during rx reset. write_clear is
+  // low then, so an open gate would count the pointer up.
   rrc_clock_gate u_write_gate (
     .clk         (rx_clk),
     .enable      (write_clear || write),
@@ -218,9 +220,11 @@ module rrc_elastic_buffer (
   assign fill_bad = fill[3] && (fill[2:0] != 3'd0);
   assign read     = core_running_q && rx_request_core && (fill != 4'd0) && !fill_bad;
 
+  // The core-side gates stay open while core_rst_n is asserted, so that a
+  // simulator also applies the reset at a clock edge when it starts low.
   rrc_clock_gate u_read_gate (
     .clk         (core_clk),
-    .enable      (stop || read),
+    .enable      (stop || read || !core_rst_n),
     .test_enable (scan_en),
     .gated_clk   (read_clk)
   );
@@ -245,7 +249,7 @@ module rrc_elastic_buffer (
 
   rrc_clock_gate u_data_gate (
     .clk         (core_clk),
-    .enable      (read),
+    .enable      (read || !core_rst_n),
     .test_enable (scan_en),
     .gated_clk   (data_clk)
   );

@@ -24,16 +24,18 @@ module rrc_equalizer #(
   logic signed [5:0] shadow_q [EQ_TAPS];
   logic signed [5:0] active_q [EQ_TAPS];
 
+  // Every gate here stays open while rst_n is asserted, so that a simulator
+  // also applies the reset at a clock edge when rst_n starts low.
   rrc_clock_gate u_shadow_gate (
     .clk         (clk),
-    .enable      (coef_write),
+    .enable      (coef_write || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (shadow_clk)
   );
 
   rrc_clock_gate u_active_gate (
     .clk         (clk),
-    .enable      (take),
+    .enable      (take || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (active_clk)
   );
@@ -76,7 +78,7 @@ module rrc_equalizer #(
 
   rrc_clock_gate u_history_gate (
     .clk         (clk),
-    .enable      (flush || (advance && in_valid)),
+    .enable      (flush || (advance && in_valid) || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (history_clk)
   );
@@ -110,7 +112,7 @@ module rrc_equalizer #(
 
   rrc_clock_gate u_stage_gate (
     .clk         (clk),
-    .enable      (advance),
+    .enable      (advance || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (stage_clk)
   );

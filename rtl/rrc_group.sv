@@ -113,9 +113,11 @@ module rrc_group #(
   logic [15:0] vector_index_q;        // write index of the vector on vector_data
   logic [15:0] count_index_q;         // write index of the vector in the mark count stage
 
+  // The gates of reset registers stay open while core_reset_n is asserted, so
+  // that a simulator also applies the reset at a clock edge when it starts low.
   rrc_clock_gate u_index_gate (
     .clk         (core_clk),
-    .enable      (group_restart || vector_valid),
+    .enable      (group_restart || vector_valid || !core_reset_n),
     .test_enable (scan_en),
     .gated_clk   (index_clk)
   );
@@ -172,14 +174,14 @@ module rrc_group #(
 
   rrc_clock_gate u_sync_gate (
     .clk         (core_clk),
-    .enable      (sync_write),
+    .enable      (sync_write || !core_reset_n),
     .test_enable (scan_en),
     .gated_clk   (sync_clk)
   );
 
   rrc_clock_gate u_margin_gate (
     .clk         (core_clk),
-    .enable      (margin_write),
+    .enable      (margin_write || !core_reset_n),
     .test_enable (scan_en),
     .gated_clk   (margin_clk)
   );
@@ -381,7 +383,7 @@ module rrc_group #(
 
   rrc_clock_gate u_valid_gate (
     .clk         (core_clk),
-    .enable      (rd_run_q || rd_flush_q),
+    .enable      (rd_run_q || rd_flush_q || !core_reset_n),
     .test_enable (scan_en),
     .gated_clk   (valid_clk)
   );
@@ -408,7 +410,7 @@ module rrc_group #(
 
   rrc_clock_gate u_output_gate (
     .clk         (core_clk),
-    .enable      (rd_run_q),
+    .enable      (rd_run_q || !core_reset_n),
     .test_enable (scan_en),
     .gated_clk   (output_clk)
   );
@@ -465,7 +467,7 @@ module rrc_group #(
 
   rrc_clock_gate u_drops_gate (
     .clk         (core_clk),
-    .enable      (drops_clear || drop_group),
+    .enable      (drops_clear || drop_group || !core_reset_n),
     .test_enable (scan_en),
     .gated_clk   (drops_clk)
   );

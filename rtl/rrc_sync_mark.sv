@@ -18,9 +18,11 @@ module rrc_sync_mark (
 
   assign window = {sign_q, ~in_sign};
 
+  // Both gates stay open while rst_n is asserted, so that a simulator also
+  // applies the reset at a clock edge when rst_n starts low.
   rrc_clock_gate u_sign_gate (
     .clk         (clk),
-    .enable      (in_valid),
+    .enable      (in_valid || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (sign_clk)
   );
@@ -69,7 +71,7 @@ module rrc_sync_mark (
 
   rrc_clock_gate u_holdoff_gate (
     .clk         (clk),
-    .enable      (restart || count_valid_q),
+    .enable      (restart || count_valid_q || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (holdoff_clk)
   );

@@ -15,7 +15,9 @@ module rrc_transpose (
 
   // BANKS
   // Bank b holds the vectors whose write index has bit 3 equal to b. Slot s of
-  // a bank holds the vector with write index s modulo 8.
+  // a bank holds the vector with write index s modulo 8. The slot and drain
+  // word gates stay open while rst_n is asserted, so that a simulator also
+  // applies the reset at a clock edge when rst_n starts low.
   logic [63:0] slot_vector [2][8];
 
   for (genvar b = 0; b < 2; b++) begin : g_bank
@@ -25,7 +27,7 @@ module rrc_transpose (
 
       rrc_clock_gate u_slot_gate (
         .clk         (clk),
-        .enable      (in_valid && (in_slot[3] == b) && (in_slot[2:0] == s)),
+        .enable      ((in_valid && (in_slot[3] == b) && (in_slot[2:0] == s)) || !rst_n),
         .test_enable (scan_en),
         .gated_clk   (slot_clk)
       );
@@ -98,7 +100,7 @@ module rrc_transpose (
 
   rrc_clock_gate u_drain_word_gate (
     .clk         (clk),
-    .enable      (restart || drain_last),
+    .enable      (restart || drain_last || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (drain_word_clk)
   );
