@@ -204,7 +204,8 @@ samples that track *t* reads in one read, in order, and taps *c*\ :sub:`0` to
 where >>> is an arithmetic shift. The filter history is cleared at the start of
 each read, and a codeword start does not clear it.
 
-The built design has ``EQ_TAPS`` = 3; tap fields for taps that the design does
+The built design has ``EQ_TAPS`` = 2, chosen from the first synthesis (see
+the plan); tap fields for taps that the design does
 not have are ignored on write and read as 0.
 
 Coefficients are held in two banks per track. Writes go to the shadow bank.

@@ -38,6 +38,10 @@ Partition, in pipeline order:
    64-bit word, addressed {track, word}. Each track has 512 samples and its own
    read position, kept in a three-word window per track.
 #. Re-equalizer (``rrc_equalizer``, one per track) with ``EQ_TAPS`` taps.
+   ``EQ_TAPS`` is the sizing parameter. At the first synthesis the block
+   counted 99,645 logic cells with 2 taps, 108,881 with 3 and 118,437 with 4
+   (``runs/synthesis.rst``), so 2 taps come nearest the planned 85,000 and are
+   built.
 #. Output register ``eq_data[63:0]``, ``eq_valid``.
 
 Top:

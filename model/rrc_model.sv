@@ -3,7 +3,7 @@ package rrc_model;
   localparam int GROUPS = 4;
   localparam int LANES = 8;
   localparam int TRACKS = GROUPS * LANES;
-  localparam int EQ_TAPS = 3;
+  localparam int EQ_TAPS = 2;
   localparam int MERGE_DEPTH = 512;
   localparam int HISTORY_SLOTS = 16;
   localparam int DESKEW_DEPTH = 512;

@@ -1,6 +1,6 @@
 // Re-equalizer of one lane: FIR filter with shadow and active coefficient banks.
 module rrc_equalizer #(
-  parameter int EQ_TAPS = 3           // 2 to 4
+  parameter int EQ_TAPS = 2           // 2 to 4
 ) (
   input  logic        clk,
   input  logic        rst_n,

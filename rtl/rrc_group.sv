@@ -1,6 +1,6 @@
 // Channel-group partition: eight tracks from the rx bus to equalized samples.
 module rrc_group #(
-  parameter int EQ_TAPS = 3           // 2 to 4
+  parameter int EQ_TAPS = 2           // 2 to 4
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,

@@ -67,9 +67,7 @@ passed as a parameter of ``rrc_group`` and the RTL unchanged::
      - +33,437
 
 Each tap costs about 2,350 cells per partition. No setting reaches 85,000, and
-two taps come nearest. The design is built with the default of three taps,
-which the interface note states, and the choice is left open until the
-partition and the top are brought down towards their planned sizes. Of the
+two taps come nearest, so the RTL's default is now ``EQ_TAPS`` = 2. Of the
 partition's 5,523 registers, 2,355 are in the deskew buffer and 1,141 in the
 transpose. Of the top's 4,061, 1,616 are in the merge slices and 1,377 in the
 skew tracker. The netlist is flat, so the logic between registers is not
