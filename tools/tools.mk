@@ -47,3 +47,36 @@ eq_reference = $(SYNTH) ref --top $(1) $(foreach lib,$(2),--lib $(lib)) $(foreac
 # The checker runs in the real folder, since it refuses a path through a link.
 # $(call eq_run,FOLDER)
 eq_run = cd $$(realpath $(1)) && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1
+
+# LAYOUT HOOKS
+# Options that only this router takes, sourced by name from the layout stages
+PNR_HOOK_DIR = tools/hooks
+
+# PROJECT CHECKS
+# The checks in tests/ reach every tool through these. Each run takes at most
+# CHECK_THREADS threads, and the checks run one at a time.
+CHECK_THREADS = 4
+
+# Four-state run of a bench with the kit's cell models:
+# $(call check_simulate,FILE LIST,TOP,PLUSARGS,LOG)
+check_simulate = $(SIM) $(SIM_DEFINES) --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) \
+	-f $(1) --top $(2) --seed 1 $(3) < /dev/null > $(4) 2>&1
+SIM_CELL_MODELS = $(CELL_MODELS)
+
+# Two-state build of a bench into FOLDER/bench, and a run of it from random
+# register values. The kit's clock-gate model does not run here, so the RTL
+# takes a model of its own, and a netlist takes its cells from Liberty.
+# $(call verilate,FILE LIST,TOP,FOLDER,LOG) and $(call run_verilated,FOLDER,PLUSARGS,LOG)
+VERILATOR = verilator
+VERILATOR_CELL_MODELS = tests/cells/sg13g2_slgcp_1.v
+verilate = $(VERILATOR) --binary --timing -j $(CHECK_THREADS) --threads 1 -Wno-fatal -Wno-lint -Wno-style \
+	--timescale 1ns/1ps --x-initial unique --x-assign unique -DFUNCTIONAL --top-module $(2) -f $(1) \
+	-Mdir $(3) -o bench < /dev/null > $(4) 2>&1
+run_verilated = $(1)/bench +verilator+rand+reset+2 +verilator+seed+1 $(2) < /dev/null > $(3) 2>&1
+
+# Verilog models of a Liberty file's cells, clock gates aside: $(call liberty_models,LIBERTY,OUT)
+YOSYS = yosys
+liberty_models = $(YOSYS) -q -p 'read_liberty -ignore_miss_func $(1); write_verilog -noattr $(2)' < /dev/null
+
+# A Tcl script of OpenROAD commands in the router: $(call check_router,SCRIPT,LOG)
+check_router = $(PNR) -no_init -threads $(CHECK_THREADS) -exit $(1) < /dev/null > $(2) 2>&1
