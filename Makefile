@@ -218,7 +218,6 @@ ci: FORCE
 # slow corner's clock-to-output. The models are timed without the input drivers,
 # which the level above already counts at its own pins.
 FINAL_STAGE ?= final
-VIEW_CORNERS = slow typ fast
 CELL_CORNER_slow = slow_1p08V_125C
 CELL_CORNER_typ  = typ_1p20V_25C
 CELL_CORNER_fast = fast_1p32V_m40C
@@ -245,17 +244,22 @@ $(BUILD)/$(1)/views/$(1).gds: $(BUILD)/$(1)/$(FINAL_STAGE).gds
 $(BUILD)/$(1)/views/$(1).v: $(BUILD)/signoff/$(1)/layout/final.v
 	mkdir -p $$(@D) && cp $$< $$@
 
-$(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/$(FINAL_STAGE).def
-	mkdir -p $$(@D)
-	printf '%s\n' $$(foreach lef,$$(call level_lefs,$(1)),'read_lef $$(lef)') 'read_def $$<' \
-		'write_abstract_lef -bloat_occupied_layers $$@' | $$(call run_router,$$@.log)
-
 $(BUILD)/$(1)/views/timing/$(1).func.sdc: constraints/$(1).func.sdc constraints/$(1).shared.sdc
 	mkdir -p $$(@D)
 	sed '/set_driving_cell/d' constraints/$(1).shared.sdc > $$(@D)/$(1).shared.sdc
 	cp constraints/$(1).func.sdc $$@
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_views,$(level))))
+
+# The partition's abstract and timing models come from the layout flow
+# (partition-views), since the top is laid out around them.
+define level_abstract
+$(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/$(FINAL_STAGE).def
+	mkdir -p $$(@D)
+	printf '%s\n' $$(foreach lef,$$(call level_lefs,$(1)),'read_lef $$(lef)') 'read_def $$<' \
+		'write_abstract_lef -bloat_occupied_layers $$@' | $$(call run_router,$$@.log)
+endef
+$(foreach level,$(filter-out $(PARTITION),$(LEVELS)),$(eval $(call level_abstract,$(level))))
 
 define view_model
 $(BUILD)/$(1)/views/$(1).$(2).lib: $(BUILD)/$(1)/$(FINAL_STAGE).def $(BUILD)/$(1)/views/timing/$(1).func.sdc \
@@ -266,7 +270,7 @@ $(BUILD)/$(1)/views/$(1).$(2).lib: $(BUILD)/$(1)/$(FINAL_STAGE).def $(BUILD)/$(1
 		$$(foreach spef,$$(wildcard $(BUILD)/signoff/$(1)/parasitics/*$$(CELL_CORNER_$(2))*.spef),'read_spef $$(spef)') \
 		'write_timing_model -library_name $(1)_$(2) $$@' | $$(call run_router,$$@.log)
 endef
-$(foreach level,$(LEVELS),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_model,$(level),$(corner)))))
+$(foreach level,$(filter-out $(PARTITION),$(LEVELS)),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_model,$(level),$(corner)))))
 
 # SIGN-OFF
 # Every level is built from its sources to GDS. The partition is signed off
@@ -284,3 +288,6 @@ signoff: FORCE
 
 clean:
 	rm -rf $(BUILD)/rrc_group $(BUILD)/rrc_top $(BUILD)/bench $(BUILD)/ci $(BUILD)/signoff
+
+# PROJECT CHECKS
+include tests/checks.mk

@@ -9,6 +9,8 @@ set tech_lef $::env(TECH_LEF)
 set cell_lef $::env(CELL_LEF)
 set cell_libs $::env(CELL_LIB)
 set rc_script $platform_dir/setRC.tcl
+set rcx_rules $platform_dir/rcx_patterns.rules
+set antenna_cell sg13g2_antennanp
 
 # Each flop of the kit and its scan twin, which keeps the flop's pins and adds SCD and SCE.
 set scan_twins {
@@ -21,24 +23,90 @@ set scan_twins {
 source $flow_dir/$level.cfg.tcl
 
 set macro_lefs {}
-set macro_libs {}
 foreach master $sram_masters {
     lappend macro_lefs $sram_dir/lef/$master.lef
-    lappend macro_libs $sram_dir/lib/${master}_slow_1p08V_125C.lib
 }
 foreach block $block_masters {
     lappend macro_lefs $::env(BLOCK_VIEWS)/$block.lef
-    if {[file exists $::env(BLOCK_VIEWS)/$block.slow.lib]} {
-        lappend macro_libs $::env(BLOCK_VIEWS)/$block.slow.lib
+}
+
+# CORNERS
+# Stages up to placement time the slow corner alone. A stage that sets corners
+# to {slow fast} before it sources this file times both, with each corner's own
+# cell, SRAM and partition views.
+if {![info exists corners]} {
+    set corners slow
+}
+set cell_corner {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
+set sram_corner {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
+
+proc corner_libraries {corner} {
+    set libs [string map [list slow_1p08V_125C [dict get $::cell_corner $corner]] $::cell_libs]
+    foreach master $::sram_masters {
+        lappend libs $::sram_dir/lib/${master}_[dict get $::sram_corner $corner].lib
     }
+    foreach block $::block_masters {
+        if {[file exists $::env(BLOCK_VIEWS)/$block.$corner.lib]} {
+            lappend libs $::env(BLOCK_VIEWS)/$block.$corner.lib
+        }
+    }
+    return $libs
 }
 
 set sdc_file [file normalize $::env(SDC_FILE)]
 
 # SESSION
 set_thread_count $::env(THREADS)
-foreach lib [concat $cell_libs $macro_libs] {
-    read_liberty $lib
+if {[llength $corners] > 1} {
+    define_corners {*}$corners
+    foreach corner $corners {
+        foreach lib [corner_libraries $corner] {
+            read_liberty -corner $corner $lib
+        }
+    }
+} else {
+    foreach lib [corner_libraries $corners] {
+        read_liberty $lib
+    }
+}
+
+# Cells that the layout must not pick: latches, tri-states, the plain clock gate,
+# fill and decap, and the antenna diode, which only the antenna steps place.
+set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dlh* sg13g2_dll* sg13g2_ebufn* sg13g2_einvn*
+    sg13g2_fill* sg13g2_decap* sg13g2_antennanp}
+
+# Settings that only one router takes are kept apart from the flow, in a hook
+# of the same name, and a missing hook is no error.
+proc run_hook {name} {
+    if {[info exists ::env(HOOK_DIR)] && [file exists $::env(HOOK_DIR)/$name.tcl]} {
+        uplevel #0 [list source $::env(HOOK_DIR)/$name.tcl]
+    }
+}
+
+# Setup and hold in each mode and corner, clock latency and skew, and the worst
+# paths, for the stage's log and its reports folder.
+proc report_stage {stage} {
+    set report_dir $::build_dir/reports
+    file mkdir $report_dir
+    report_design_area
+    foreach scene [sta::scenes] {
+        set name [$scene name]
+        set mode [sta::scene_mode_name $scene]
+        set figures {}
+        foreach check {max min} {
+            lappend figures [format %.3f [expr {[sta::worst_slack_scene $scene $check] * 1e9}]]
+            lappend figures [format %.2f [expr {[sta::total_negative_slack_scene_cmd $scene $check] * 1e9}]]
+        }
+        puts "timing $stage $mode [string map {shift_ {}} $name] setup wns [lindex $figures 0] tns [lindex $figures 1]\
+            hold wns [lindex $figures 2] tns [lindex $figures 3]"
+        report_checks -path_delay max -scenes $name -group_path_count 5 > $report_dir/${stage}_setup_$name.rpt
+        report_checks -path_delay min -scenes $name -group_path_count 5 > $report_dir/${stage}_hold_$name.rpt
+    }
+    foreach corner $::corners {
+        report_clock_latency -scenes $corner > $report_dir/${stage}_latency_$corner.rpt
+        report_clock_skew -scenes $corner > $report_dir/${stage}_skew_$corner.rpt
+    }
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/${stage}_electrical.rpt
 }
 
 # The netlist is written last, so that it is newer than the DEF it matches.
@@ -48,13 +116,39 @@ proc save_stage {name} {
     write_verilog $::build_dir/$name.v
 }
 
-# Reads the constraints if they exist yet, and says so either way.
+# Reads the constraints if they exist yet, and says so either way. A session
+# with both corners also times shift mode, so that the repairs see its paths,
+# in which the reset pins are reached straight from the ports.
 proc read_constraints {} {
     if {![file exists $::sdc_file]} {
         puts "no constraints at $::sdc_file: placement is not timing-driven"
         return 0
     }
+    set tree_built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
+    set shift_sdc [string map {.func.sdc .shift.sdc} $::sdc_file]
+    set both_modes [expr {[llength $::corners] > 1 && [file exists $shift_sdc]}]
+    # The first mode named takes over the default one, and with it the scenes
+    # of the corners, so func is named before anything is read.
+    if {$both_modes} {
+        set_mode func
+    }
     read_sdc $::sdc_file
+    if {$tree_built} {
+        set_propagated_clock [all_clocks]
+    }
+    if {$both_modes} {
+        read_sdc -mode shift $shift_sdc
+        foreach corner $::corners {
+            if {[sta::find_scene shift_$corner] eq "NULL"} {
+                define_scene shift_$corner -mode shift -liberty [corner_libraries $corner]
+            }
+        }
+        set_mode shift
+        if {$tree_built} {
+            set_propagated_clock [all_clocks]
+        }
+        set_mode func
+    }
     source $::rc_script
     return 1
 }

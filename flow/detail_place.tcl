@@ -39,7 +39,7 @@ save_stage detail_place
 # An abstract and a slow-corner model of the placed partition let the top be
 # planned and placed before the partition is routed.
 if {$level eq "rrc_group"} {
-    set view_dir $::env(BLOCK_VIEWS)
+    set view_dir $::env(EARLY_VIEWS)
     file mkdir $view_dir
     write_abstract_lef -bloat_occupied_layers $view_dir/$level.lef
     if {$timed} {

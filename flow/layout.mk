@@ -15,15 +15,17 @@ LAYOUT_TECH_LEF ?= $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 LAYOUT_CELL_LEF ?= $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 
 LAYOUT_LEVELS = rrc_group rrc_top
-LAYOUT_STAGES = floorplan scan_swap power_grid scan_stitch global_place detail_place
+LAYOUT_STAGES = floorplan scan_swap power_grid scan_stitch global_place detail_place cts route finish
 PARTITION     = rrc_group
 ABSTRACT      = $(BUILD)/$(PARTITION)/abstract
+VIEWS         = $(BUILD)/$(PARTITION)/views
+VIEW_CORNERS  = slow typ fast
 
 # The last stage that CI runs, the first with a legal placement, and whose
 # netlist the equivalence check reads
 EQ_STAGE ?= detail_place
 
-.PHONY: layout pictures check-floorplan north-pins strip \
+.PHONY: layout pictures check-floorplan north-pins strip partition-views \
 	$(foreach level,$(LAYOUT_LEVELS),layout-$(level) pictures-$(level) check-floorplan-$(level) \
 	$(foreach stage,$(LAYOUT_STAGES),$(stage)-$(level)))
 
@@ -45,8 +47,8 @@ layout_stamp = mkdir -p $(@D) && { sha256sum $(1) && echo '$(2)'; } | sha256sum 
 # $(call layout_env,LEVEL)
 layout_env = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) NETLIST=$(BUILD)/$(1)/synth/netlist.v \
 	TECH_LEF=$(LAYOUT_TECH_LEF) CELL_LEF=$(LAYOUT_CELL_LEF) CELL_LIB="$(CELL_LIB)" SRAM_DIR=$(SRAM_DIR) \
-	PLATFORM_DIR=$(PLATFORM_DIR) BLOCK_VIEWS=$(ABSTRACT) SDC_FILE=constraints/$(1).func.sdc \
-	THREADS=$(PNR_THREADS)
+	PLATFORM_DIR=$(PLATFORM_DIR) BLOCK_VIEWS=$(VIEWS) EARLY_VIEWS=$(ABSTRACT) SDC_FILE=constraints/$(1).func.sdc \
+	THREADS=$(PNR_THREADS) HOOK_DIR=$(PNR_HOOK_DIR)
 
 # $(call run_stage,LEVEL,STAGE): the log keeps the router's output and the wall time.
 run_stage = echo "layout $(1) $(2)" && mkdir -p $(BUILD)/$(1)/logs && start=$$(date +%s) && \
@@ -57,11 +59,16 @@ run_stage = echo "layout $(1) $(2)" && mkdir -p $(BUILD)/$(1)/logs && start=$$(d
 LAYOUT_COMMON = flow/common.tcl flow/layout.mk
 
 # Inputs of each stage beyond its script, the level's settings and the stage before it
-layout_inputs_floorplan    = $(BUILD)/$(1)/synth/netlist.v $(if $(filter $(PARTITION),$(1)),,$(ABSTRACT)/$(PARTITION).lef)
+# The top is laid out around the routed partition's views.
+layout_inputs_floorplan    = $(BUILD)/$(1)/synth/netlist.v $(if $(filter $(PARTITION),$(1)),,$(VIEWS)/$(PARTITION).lef)
 layout_inputs_scan_stitch  = $(PLATFORM_DIR)/setRC.tcl
-layout_inputs_global_place = constraints/$(1).func.sdc $(wildcard constraints/$(1).shared.sdc) \
-	$(if $(filter $(PARTITION),$(1)),,$(ABSTRACT)/$(PARTITION).slow.lib)
+layout_inputs_global_place = constraints/$(1).func.sdc $(wildcard constraints/$(1).shared.sdc constraints/$(1).shift.sdc) \
+	$(if $(filter $(PARTITION),$(1)),,$(VIEWS)/$(PARTITION).slow.lib)
 layout_inputs_detail_place = $(layout_inputs_global_place)
+layout_inputs_cts          = $(layout_inputs_global_place) $(if $(filter $(PARTITION),$(1)),,$(VIEWS)/$(PARTITION).fast.lib flow/htree.tcl) \
+	$(wildcard $(PNR_HOOK_DIR)/cts_options.tcl)
+layout_inputs_route        = $(layout_inputs_cts) $(PLATFORM_DIR)/rcx_patterns.rules $(wildcard $(PNR_HOOK_DIR)/route_options.tcl)
+layout_inputs_finish       = $(PLATFORM_DIR)/sg13g2.map flow/merge_gds.py $(if $(filter $(PARTITION),$(1)),,$(VIEWS)/$(PARTITION).gds)
 
 # $(call layout_stage,LEVEL,STAGE,PREVIOUS STAGE)
 define layout_stage
@@ -81,23 +88,53 @@ $(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_stage,$(level),power_grid,
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_stage,$(level),scan_stitch,power_grid)))
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_stage,$(level),global_place,scan_stitch)))
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_stage,$(level),detail_place,global_place)))
+$(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_stage,$(level),cts,detail_place)))
+$(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_stage,$(level),route,cts)))
+$(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_stage,$(level),finish,route)))
 
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(BUILD)/$(level)/%.def: $(BUILD)/$(level)/%.odb ;))
+$(foreach level,$(LAYOUT_LEVELS),$(eval $(BUILD)/$(level)/final.odb $(BUILD)/$(level)/final.def \
+	$(BUILD)/$(level)/final.gds: $(BUILD)/$(level)/finish.odb ;))
 
-# The placed partition leaves its abstract and a slow-corner timing model for
-# the top's floorplan and placement.
+# The placed partition leaves an early abstract and a slow-corner timing model,
+# which can stand in for its views before it is routed.
 $(ABSTRACT)/$(PARTITION).lef $(ABSTRACT)/$(PARTITION).slow.lib: $(BUILD)/$(PARTITION)/detail_place.odb
 	@test -f $@
 
-$(foreach level,$(LAYOUT_LEVELS),$(eval layout-$(level): $(BUILD)/$(level)/detail_place.odb pictures-$(level)))
+# PARTITION VIEWS
+# The routed partition's abstract, its GDS, and one timing model for each
+# corner, each written in a session with that corner alone, since a session
+# with several gives every model the slow corner's clock-to-output.
+partition-views: $(foreach view,lef gds $(foreach corner,$(VIEW_CORNERS),$(corner).lib),$(VIEWS)/$(PARTITION).$(view))
+
+$(VIEWS)/$(PARTITION).lef: $(BUILD)/$(PARTITION)/finish.odb flow/views.tcl $(LAYOUT_COMMON)
+	@$(call run_views,abstract)
+
+# The GDS copy and the constraints without the input drivers come from the
+# hand-off rules in the Makefile.
+$(VIEWS)/$(PARTITION).%.lib: $(BUILD)/$(PARTITION)/finish.odb $(VIEWS)/timing/$(PARTITION).func.sdc flow/views.tcl $(LAYOUT_COMMON)
+	@$(call run_views,$*)
+
+# $(call run_views,VIEW): VIEW is abstract or a corner.
+run_views = echo "views $(PARTITION) $(1)" && mkdir -p $(VIEWS) $(BUILD)/$(PARTITION)/logs && \
+	$(call layout_env,$(PARTITION)) VIEW=$(1) SDC_FILE=$(VIEWS)/timing/$(PARTITION).func.sdc \
+	$(PNR) -exit flow/views.tcl > $(BUILD)/$(PARTITION)/logs/views_$(1).log 2>&1 || \
+	{ tail -20 $(BUILD)/$(PARTITION)/logs/views_$(1).log; exit 1; }
+
+$(foreach level,$(LAYOUT_LEVELS),$(eval layout-$(level): $(BUILD)/$(level)/finish.odb pictures-$(level)))
 
 # PICTURES
-# Drawn by the open tools from the placed DEF; they need no display.
+# Drawn by the open tools from the placed and the final DEF; they need no display.
 $(BUILD)/%/pictures/detail_place.png: $(BUILD)/%/detail_place.odb flow/pictures.tcl
 	$(call layout_env,$*) PICTURE_STAGE=detail_place QT_QPA_PLATFORM=offscreen \
 		$(OPENROAD) -exit flow/pictures.tcl > $(BUILD)/$*/logs/pictures.log 2>&1
 
-$(foreach level,$(LAYOUT_LEVELS),$(eval pictures-$(level): $(BUILD)/$(level)/pictures/detail_place.png))
+$(BUILD)/%/pictures/final.png: $(BUILD)/%/finish.odb flow/pictures.tcl
+	$(call layout_env,$*) PICTURE_STAGE=final QT_QPA_PLATFORM=offscreen \
+		$(OPENROAD) -exit flow/pictures.tcl > $(BUILD)/$*/logs/pictures_final.log 2>&1
+
+$(foreach level,$(LAYOUT_LEVELS),$(eval pictures-$(level): $(BUILD)/$(level)/pictures/detail_place.png \
+	$(BUILD)/$(level)/pictures/final.png))
 
 # STRIP
 # The partition width in flow/rrc_group.cfg.tcl comes from this derivation.

@@ -40,3 +40,22 @@ set sync_first_stage {*stage_q\[0\]*}
 set signal_layers Metal2-Metal5
 set clock_layers Metal2-Metal5
 set density_margin 0.10         ;# over the cells' share of the free rows
+
+# CLOCK TREE
+# Liberty's fanout limit of 8 binds the tree as well, so no cluster is larger.
+set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_root_buffer sg13g2_buf_16
+set clock_cluster_size 8
+set clock_cluster_diameter 60
+set clock_skew_limit 0.25
+set setup_margin 0.05
+set hold_margin 0.10            ;# hold into the SRAMs needs it
+
+# ROUTING
+set route_adjustments {Metal2 0.65 Metal3 0.50 Metal4-Metal5 0.15}
+set antenna_margin 30           ;# percent below the LEF ratios
+set route_iterations 64
+set route_time_limit 1800       ;# seconds of detailed routing
+
+# FINISH
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -3,7 +3,7 @@ set sram_masters {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bis
 set block_masters {rrc_group}
 
 # FLOORPLAN
-set utilization 0.50
+set utilization 0.43            ;# 0.50 left the band 340 um high, too few tracks to route it
 set utilization_band {0.02 0.03}  ;# below and above, for the repair after placement
 set core_margin 7.5
 set partition_channel 20.16
@@ -54,3 +54,28 @@ set sync_first_stage {*stage_q\[0\]*}
 set signal_layers Metal2-TopMetal1
 set clock_layers Metal2-Metal5
 set density_margin 0.30         ;# over the cells' share of the free rows, to keep the band's logic close
+
+# CLOCK TREE
+# Liberty's fanout limit of 8 binds the tree as well, so no cluster is larger.
+set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_root_buffer sg13g2_buf_16
+set clock_cluster_size 8
+set clock_cluster_diameter 60
+set clock_skew_limit 0.25
+set htree_buffer sg13g2_buf_16
+set htree_root_height 10.0      ;# above the core's south edge
+set htree_branch_depth 30.0     ;# under the partitions' clock pins
+set clock_delay_buffer sg13g2_buf_4
+set balance_rounds 24
+set balance_tolerance 0.07      ;# about half the delay of one buffer
+set setup_margin 0.05
+set hold_margin 0.10            ;# hold into the SRAMs needs it
+
+# ROUTING
+set route_adjustments {Metal2 0.65 Metal3 0.50 Metal4-TopMetal1 0.15}
+set antenna_margin 30           ;# percent below the LEF ratios
+set route_iterations 64
+set route_time_limit 1800       ;# seconds of detailed routing
+
+# FINISH
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

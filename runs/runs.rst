@@ -1,0 +1,107 @@
+Layout runs
+===========
+
+Each row is one run of the layout flow that decided something. Slack is the
+flow's own figure in func mode after the last stage that ran, setup at the
+slow corner and hold at the fast one, in ns. Shift mode is in the records.
+Overflow counts gcell edges short of free tracks at global route. DRC is the
+detailed router's count. Area is that of cells and SRAMs, with the partitions
+for the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - setup WNS
+     - setup TNS
+     - hold WNS
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - partition 1
+     - finish
+     - +1.118
+     - 0
+     - +0.077
+     - 0
+     - 0
+     - 897,389
+     - ``partition_to_gds.rst`` (port buffers)
+   * - partition 2, port buffers
+     - finish
+     - +1.077
+     - 0
+     - +0.076
+     - 0
+     - 0
+     - not recorded
+     - ``partition_to_gds.rst`` (shift-mode resets)
+   * - partition 3, both modes timed
+     - finish, views
+     - +1.038
+     - 0
+     - +0.090
+     - 0
+     - 0
+     - 899,254
+     - ``partition_to_gds.rst``
+   * - top 1
+     - global route
+     - +0.061
+     - 0
+     - +0.100
+     - 316
+     - not run
+     - 7,608,504
+     - ``top_global_route.rst``
+   * - top 2, density margin 0.10
+     - global route
+     - -0.167
+     - -0.17
+     - +0.098
+     - 4,641
+     - not run
+     - not taken
+     - ``top_global_route.rst``
+   * - top 3, density margin 0.45
+     - global route
+     - -0.497
+     - -0.50
+     - +0.100
+     - 153
+     - not run
+     - not taken
+     - ``top_global_route.rst``
+   * - top 4, balance loop alternating
+     - global route
+     - +0.271
+     - 0
+     - +0.100
+     - 531
+     - not run
+     - not taken
+     - ``top_clock_tree.rst``
+   * - top 5, buffers on the rx bus
+     - global route
+     - +0.315
+     - 0
+     - +0.100
+     - 50,227
+     - not run
+     - 7,645,525
+     - ``top_global_route.rst``
+   * - top 6, rx bus untouched
+     - global route
+     - +0.315
+     - 0
+     - +0.100
+     - 302
+     - not run
+     - 7,645,525
+     - ``top_global_route.rst``
+
+Top runs 1 to 6 give slack after the clock trees, since they stop at global
+route. Sign-off figures are in ``partition_to_gds.rst`` and
+``top_global_route.rst``.
