@@ -82,6 +82,63 @@ check passed. The clock figures of that run, at the slow corner: mean
 arrival 1.08 ns, port-register skew at most 0.09 ns and clock-pin slew at most
 54 ps at the typical corner.
 
+Current RTL
+-----------
+
+The partition was built again from the RTL with ``EQ_TAPS`` = 2 and the clock
+gates opened under reset. Its die is 1644.00 by 929.88 um. The flow's stages
+took 13 s (clock trees), 12 s (routing) and 6 s (fill and GDS), at most 1.5 GB.
+Sign-off of the same set of checks took 117 s and 4.2 GB::
+
+    PASS  placement    3 of 3 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  antenna      1 of 1 items passed
+    PASS  macros       7 of 7 items passed
+    PASS  electrical   19 of 19 items passed
+    PASS  slack        39 of 39 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  clocks       16 of 16 items passed
+    SIGNOFF PARTIAL rrc_group (not signed off): 8 passed; not run: ...
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - slow
+     - typical
+     - fast
+   * - setup, func (ns)
+     - +1.060
+     - +2.457
+     - +2.717
+   * - hold, func (ns)
+     - +0.231
+     - +0.139
+     - +0.070
+   * - setup, shift (ns)
+     - +1.877
+     - +3.105
+     - +3.779
+   * - hold, shift (ns)
+     - +0.231
+     - +0.139
+     - +0.070
+   * - mean ``core_clk`` arrival at the registers (ns)
+     - 1.436
+     - 0.918
+     - 0.619
+   * - mean ``rx_clk`` arrival at the registers (ns)
+     - 1.082
+     - 0.691
+     - 0.469
+
+Clock skew is 0.197 ns, port-register skew at most 0.071 ns and clock-pin
+slew at most 47 ps. The ``core_clk`` tree has its sinks between 1.27 and
+1.48 ns (212.7 ps of skew) and the ``rx_clk`` tree between 1.08 and 1.12 ns
+(40.1 ps), by the tree builder's slow-corner estimate. The partition has 26,759
+placed cells of 554,245 um2, 2,107,346 um of signal wire and no router
+violations.
+
 Not checked here: DRC and LVS of the GDS, IR drop and power, which the full
 sign-off runs. The three timing views are extracted with the platform's single
 set of RC rules, not with the corner RC that sign-off uses.

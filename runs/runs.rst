@@ -47,6 +47,15 @@ for the top.
      - 0
      - 899,254
      - ``partition_to_gds.rst``
+   * - partition 4, current RTL (``EQ_TAPS`` = 2)
+     - finish, views
+     - +1.152
+     - 0
+     - +0.080
+     - 0
+     - 0
+     - 855,545
+     - ``partition_to_gds.rst``
    * - top 1
      - global route
      - +0.061
@@ -100,6 +109,24 @@ for the top.
      - 302
      - not run
      - 7,645,525
+     - ``top_global_route.rst``
+   * - top 7, utilization 0.43
+     - finish
+     - -0.431
+     - -1.55
+     - +0.051
+     - 0
+     - 0
+     - 7,672,837
+     - ``top_global_route.rst``
+   * - top 8, current RTL
+     - finish
+     - +0.151
+     - 0
+     - +0.067
+     - 0
+     - 0
+     - 7,358,249
      - ``top_global_route.rst``
 
 Top runs 1 to 6 give slack after the clock trees, since they stop at global

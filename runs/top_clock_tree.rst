@@ -37,7 +37,10 @@ reach the ``core_clk`` arrival at the register file.
 Figures
 -------
 
-Arrivals are the middle of early and late at the placement estimate, in ns.
+Figures of the current RTL, after the repair of the clock stage. Arrivals are
+the middle of early and late at the placement estimate, in ns. The partition
+registers are the pin arrival plus the view's clock tree paths (0.97 to 1.31 ns
+slow, 0.43 to 0.59 ns fast).
 
 .. list-table::
    :header-rows: 1
@@ -46,18 +49,26 @@ Arrivals are the middle of early and late at the placement estimate, in ns.
      - slow
      - fast
    * - partition ``core_clk`` pins
-     - 0.84 to 0.95
-     - 0.48 to 0.55
+     - 0.86 to 0.97
+     - 0.49 to 0.56
    * - partition registers, pin plus view
-     - 2.09 (mean)
-     - not taken
+     - about 1.85 to 2.28
+     - about 0.93 to 1.15
    * - top ``core_clk`` registers (3,917)
-     - 1.82 to 2.06
-     - 0.86 to 1.00
+     - 1.82 to 2.08
+     - 0.84 to 1.06
    * - top ``cfg_clk`` registers (155)
-     - 1.95 to 2.05
-     - 0.83 to 0.88
+     - 1.99 to 2.12
+     - 0.85 to 0.91
 
-Setup after the repair is +0.315 ns slow and +2.389 ns fast, and hold +0.215
-and +0.100 ns. Skew across the hierarchy is not measured here, since flat
-timing needs the routed top.
+The balance loop found the top's registers at 2.138 ns against 2.132 ns for
+the partitions and added no buffer to ``core_clk``. ``cfg_clk`` started at
+0.951 ns against 2.134 ns at the register file and took nine buffers. The
+spread across the hierarchy is thus about 0.46 ns slow and 0.31 ns fast,
+against the budget of 0.7 ns, and the deepest ``core_clk`` sink is near 2.3 ns,
+against 5.1 ns. These are estimates from the views. Flat timing of the routed
+levels was not run.
+
+Setup after the clock stage is +0.688 ns slow and +2.722 ns fast in func mode,
+and hold +0.156 and +0.100 ns. Shift-mode hold misses by 0.550 ns on the rx
+bus (see ``top_global_route.rst``).

@@ -1,8 +1,8 @@
 Top global route
 ================
 
-The top reaches its clock trees with setup met at both corners, and then stops
-at global routing::
+With the planned utilization of 0.50, the top reached its clock trees with
+setup met at both corners, and then stopped at global routing::
 
     [WARNING GRT-9012] 5% of the die asks for more than detailed routing can fill,
         up to 213% near (4219.2, 158.4) um. ... 302 gcell edges short of free tracks
@@ -75,13 +75,91 @@ routing from these guides. The router fell from 21,105 violations to about
 3,300 in five iterations and then stayed between 3,250 and 3,620, so the
 overflow is real and not an artefact of the gcell capacities.
 
-Status
-------
+Taller band
+-----------
 
-The band as planned has too few horizontal tracks between merge SRAMs 1 and 2
-and the partitions above them, and too few TopMetal1 tracks over those SRAMs.
-The route needs a change of floorplan or netlist, for example a taller band,
-merge SRAMs 1 and 2 moved outward or lowered, their ``det_data`` pins moved off
-the SRAM span, or fewer nets between the tracker and groups 1 and 2 after the
-re-pipelining of the tracker. The top's fill, GDS and sign-off are therefore
-not reached.
+The band was then made taller by a lower utilization target of the top, with
+the partition and the strip width unchanged. Utilization 0.40 gave a die of
+1417.5 um (aspect 4.69, outside the 5:1 +- 0.25 of the floorplan check), and
+0.43 a die of 1387.3 um (aspect 4.79) with a band 57 um taller. Both routed
+globally with no edge short of free tracks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - utilization
+     - die height (um)
+     - edges short
+     - global route wire (um)
+   * - 0.50
+     - 1330.6
+     - 306
+     - 5,511,096
+   * - 0.43
+     - 1387.3
+     - 0
+     - 5,183,899
+   * - 0.40
+     - 1417.5
+     - 0
+     - 4,928,126
+
+The top's settings now hold 0.43. With the antenna diodes in, global route
+passed and detailed routing closed with no violations in 20 s, fill and the
+GDS merge followed, and the top reached ``final.gds``. With the current,
+smaller partition the same setting gives a die of 1341.9 um (aspect 4.96).
+The design plan still gives 50% and the old strip, and must follow.
+
+Timing and sign-off of the current top
+--------------------------------------
+
+The current RTL (``EQ_TAPS`` = 2, the tracker and history added) was taken
+through finish. The stages took 49 s (clock trees), 66 s (routing) and 14 s
+(fill and GDS), at most 2.9 GB.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - func setup slow
+     - func hold fast
+     - shift setup slow
+     - shift hold slow
+   * - clock trees
+     - +0.688
+     - +0.100
+     - +1.055
+     - -0.550
+   * - global route, repaired
+     - -0.015
+     - +0.060
+     - +0.637
+     - -0.550
+   * - detailed route, extracted
+     - +0.151
+     - +0.067
+     - +0.530
+     - -0.550
+
+Sign-off of the layout checks took 189 s and 2.2 GB, and failed two groups::
+
+    PASS  placement, grid, antenna, macros, routing, clocks
+    FAIL  electrical   12 of 19 items passed
+    FAIL  slack        41 of 45 items passed
+    SIGNOFF FAIL rrc_top (not signed off): 6 passed; failed: slack, electrical
+
+* Setup, func slow, -0.319 ns at 9 endpoints, from ``u_core_regs.group_q`` to
+  ``u_core_regs.resp_rdata``, the register read multiplexer. The flow's own
+  figure was +0.151 ns, since it extracts with the platform's nominal rules and
+  sign-off with the maximum RC at the slow corner. The layout of the earlier
+  netlist missed by 0.952 ns on the read from ``cfg_clk`` to ``core_clk``.
+* Hold, shift mode, -0.550 ns slow at 28 endpoints, from ``rx_data*`` to the
+  partition pins. The top's shift constraints count the rx bus from
+  ``at_mean_arrival rx_clk``, which at the top has no registers and gives the
+  bare port clock, while the partition's view asks for its own mean arrival.
+  The rx nets are not touched at the top, so the flow cannot pad them either.
+* Electrical: 264 rx ports with no buffer, which the floorplan leaves no row
+  for (the partitions reach the north core edge), and ``stat_flags[6]`` and
+  ``stat_flags[7]`` of the partitions at up to 207 fF against 150 fF. These are
+  constant outputs with no arc in the partition's view, which the repairs do
+  not see.
