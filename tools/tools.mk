@@ -58,21 +58,23 @@ PNR_HOOK_DIR = tools/hooks
 CHECK_THREADS = 4
 
 # Four-state run of a bench with the kit's cell models:
-# $(call check_simulate,FILE LIST,TOP,PLUSARGS,LOG)
-check_simulate = $(SIM) $(SIM_DEFINES) --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) \
+# $(call run_four_state,FILE LIST,TOP,PLUSARGS,LOG)
+run_four_state = $(SIM) $(SIM_DEFINES) --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) \
 	-f $(1) --top $(2) --seed 1 $(3) < /dev/null > $(4) 2>&1
 SIM_CELL_MODELS = $(CELL_MODELS)
 
-# Two-state build of a bench into FOLDER/bench, and a run of it from random
-# register values. The kit's clock-gate model does not run here, so the RTL
-# takes a model of its own, and a netlist takes its cells from Liberty.
-# $(call verilate,FILE LIST,TOP,FOLDER,LOG) and $(call run_verilated,FOLDER,PLUSARGS,LOG)
+# Two-state build of a bench into FOLDER/bench in Verilator, and a run of it
+# from random register values. The kit's clock-gate model reads its inputs
+# through the delayed signals of its timing checks, which Verilator leaves
+# undriven, so the RTL takes a model of its own and a netlist takes its cells
+# from Liberty.
+# $(call build_two_state,FILE LIST,TOP,FOLDER,LOG) and $(call run_two_state,FOLDER,PLUSARGS,LOG)
 VERILATOR = verilator
-VERILATOR_CELL_MODELS = tests/cells/sg13g2_slgcp_1.v
-verilate = $(VERILATOR) --binary --timing -j $(CHECK_THREADS) --threads 1 -Wno-fatal -Wno-lint -Wno-style \
+TWO_STATE_CELL_MODELS = tests/cells/sg13g2_slgcp_1.v
+build_two_state = $(VERILATOR) --binary --timing -j $(CHECK_THREADS) --threads 1 -Wno-fatal -Wno-lint -Wno-style \
 	--timescale 1ns/1ps --x-initial unique --x-assign unique -DFUNCTIONAL --top-module $(2) -f $(1) \
 	-Mdir $(3) -o bench < /dev/null > $(4) 2>&1
-run_verilated = $(1)/bench +verilator+rand+reset+2 +verilator+seed+1 $(2) < /dev/null > $(3) 2>&1
+run_two_state = $(1)/bench +verilator+rand+reset+2 +verilator+seed+1 $(2) < /dev/null > $(3) 2>&1
 
 # Verilog models of a Liberty file's cells, clock gates aside: $(call liberty_models,LIBERTY,OUT)
 YOSYS = yosys
