@@ -63,6 +63,7 @@ module rrc_deskew (
   logic [8:0]  pend_offset [8];
   logic        pend_valid;
   logic        pend_fresh;       // loaded since the last codeword start
+  logic        pend_placed;      // fresh, and the lanes have taken its base
   logic        skew_late;        // skew_valid in the previous cycle
   logic [15:0] base_change;
   logic [10:0] base_delta;       // base change not yet applied to the lanes
@@ -118,11 +119,13 @@ module rrc_deskew (
     if (!rst_n) begin
       pend_valid <= 1'b0;
       pend_fresh <= 1'b0;
+      pend_placed <= 1'b0;
       skew_late <= 1'b0;
       reading <= 1'b0;
     end else begin
       pend_valid <= ~clear & (pend_valid | skew_valid);
       pend_fresh <= ~clear & (skew_valid | (pend_fresh & ~cw_step));
+      pend_placed <= ~clear & ((skew_late & ~skew_valid) | (pend_placed & ~cw_step));
       skew_late <= skew_valid & ~clear;
       reading <= ~clear & (reading | cw_step);
     end
@@ -534,7 +537,10 @@ module rrc_deskew (
   // A write to lane L overwrites the word 64 rows behind it. It is refused when
   // that word is the first one of the window that has not landed, while the
   // window is read, filled or waited for, or when it is a fresh pending start
-  // behind the window base.
+  // behind the window base. Until the lanes take the base change of a transfer,
+  // pend_pos still holds the start that the read has passed, which can lie up
+  // to a codeword behind the base, so the pending start is checked only once
+  // it is placed.
   always_comb begin
     logic [8:0] behind;
     logic [8:0] pend_word;
@@ -544,7 +550,7 @@ module rrc_deskew (
 
     behind = {written[wr_lane][7], written[wr_lane]} - 9'd64;
     pend_word = {pend_pos[wr_lane][10], pend_pos[wr_lane][10:3]};
-    fresh = pend_valid & pend_fresh & pend_known[wr_lane] & window_live[wr_lane] & ~window_lost[wr_lane];
+    fresh = pend_valid & pend_placed & pend_known[wr_lane] & window_live[wr_lane] & ~window_lost[wr_lane];
     hit_window = window_live[wr_lane] & (behind == {7'd0, fill_count[wr_lane]});
     hit_window = hit_window & ((reading & read_known[wr_lane]) | (alloc_count[wr_lane] != fill_count[wr_lane]) | fresh);
     hit_pend = fresh & pend_word[8] & (behind == pend_word);

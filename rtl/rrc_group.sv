@@ -435,14 +435,15 @@ module rrc_group #(
   end
 
   // STATUS
-  // stat_drops counts eight vectors for every refused word of lane 7, the last
-  // word of its group, so a group counts once whichever lane the overrun hit.
-  // The deskew buffer reports a refusal one cycle after the write.
+  // stat_drops counts the eight vectors of a transposed row once, at the first
+  // refused word of the row. A flush can end the overrun before lane 7 of the
+  // row, so the count cannot wait for the last lane. The deskew buffer reports
+  // a refusal one cycle after the write.
   logic [3:0]  flag_set;
   logic [3:0]  flag_clear;
   logic [3:0]  flag_q;
   logic        stopped_q;
-  logic        last_word_q;           // the previous deskew write was lane 7
+  logic        row_counted_q;         // the row of the last write is counted
   logic        drop_group;
   logic        drops_clear;
   logic        drops_clk;
@@ -450,18 +451,18 @@ module rrc_group #(
 
   assign flag_set    = {buffer_dropped, deskew_drop, buffer_underflow, buffer_overflow};
   assign flag_clear  = (cfg_wr_en_q && (cfg_wr_addr_q == ADDR_FLAGS)) ? cfg_wr_data_q[3:0] : 4'd0;
-  assign drop_group  = deskew_drop && last_word_q;
+  assign drop_group  = deskew_drop && !row_counted_q;
   assign drops_clear = cfg_wr_en_q && (cfg_wr_addr_q == ADDR_DROPS) && cfg_wr_data_q[0];
 
   always_ff @(posedge core_clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
       flag_q      <= 4'd0;
       stopped_q   <= 1'b1;
-      last_word_q <= 1'b0;
+      row_counted_q <= 1'b0;
     end else begin
       flag_q      <= (flag_q & ~flag_clear) | flag_set;
       stopped_q   <= !group_running || deskew_overrun;
-      last_word_q <= word_valid && (word_lane == 3'd7);
+      row_counted_q <= (row_counted_q || drop_group) && !(word_valid && (word_lane == 3'd0));
     end
   end
 

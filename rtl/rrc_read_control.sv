@@ -33,6 +33,8 @@ module rrc_read_control (
 
   // OUTPUT BUFFER
   input  logic [2:0]  out_count,         // words in det_data and the skid buffers
+  input  logic        last_valid,        // the last lock-step stage holds a word
+  input  logic        det_ready,
 
   // TO THE PARTITIONS AND THE MERGE UNIT
   output logic        rd_flush,
@@ -83,6 +85,7 @@ module rrc_read_control (
   logic [9:0] cw_length;
   logic [3:0] pipeline_words;
   logic       run_ok;
+  logic       bubble_out;
   logic       settled;
   logic       meas_ok;
   logic       reading;
@@ -93,6 +96,10 @@ module rrc_read_control (
   assign cw_length = 10'd64 << cw_shift;
   assign pipeline_words = {1'b0, out_count} + {3'b000, run_delayed_q} + {3'b000, rd_run};
   assign run_ok = pipeline_words <= 4'd3;
+
+  // With the output full, the pipeline still advances when no advance is in
+  // flight and its last stage is empty, because that advance leaves no word.
+  assign bubble_out = !rd_run && !run_delayed_q && !last_valid;
   assign settled = settle_q == 4'd0;
   assign meas_ok = (meas_age_q == MEAS_SETTLE) && (&meas_done);
   assign reading = (state_q == WAIT) || (state_q == RUN);
@@ -113,11 +120,16 @@ module rrc_read_control (
   assign take_fault = !take_start && reading && settled && any_fault;
   assign take_resync = !take_start && (state_q == HALT) && settled && groups_up && !tracker_busy;
   assign issue_cw = !take_start && !take_fault && reading && at_boundary && settled && meas_ok
-                    && (&avail_cw_ready) && run_ok;
-  assign issue_step = !take_start && !take_fault && (state_q == RUN) && !at_boundary && run_ok
+                    && (&avail_cw_ready) && (run_ok || bubble_out);
+  assign issue_step = !take_start && !take_fault && (state_q == RUN) && !at_boundary && (run_ok || bubble_out)
                       && ((credit_q != 3'd0) || (&avail_ready));
   assign flush_d = take_start || take_fault;
-  assign run_d = run_ok && !flush_d && (settle_q < SETTLE_CYCLES - 4'd1);
+
+  // Without a step the pipeline advances only while det_ready is high. An
+  // empty step that enters while the detector stalls stays between the words
+  // once the output is full, and costs a cycle when det_ready returns.
+  assign run_d = (issue_cw || issue_step || ((run_ok || bubble_out) && det_ready)) && !flush_d
+                 && (settle_q < SETTLE_CYCLES - 4'd1);
 
   assign start_taken = take_start;
   assign commit_taken = issue_cw && take_armed_q && commit_pending;

@@ -450,6 +450,7 @@ module rrc_top (
   );
 
   // READ CONTROL
+  logic [3:0]  word_valid;
   logic [3:0]  meas_done;
   logic        lag_fault;
   logic        read_start;
@@ -489,6 +490,8 @@ module rrc_top (
     .cw_started     (cw_started),
     .cw_index       (cw_index),
     .out_count      (out_count),
+    .last_valid     (word_valid[0]),
+    .det_ready      (det_ready),
     .rd_flush       (rd_flush),
     .rd_run         (rd_run),
     .rd_en          (rd_en),
@@ -544,7 +547,6 @@ module rrc_top (
   logic        old_load;
   logic        merge_select;
   logic [3:0]  weight;
-  logic [3:0]  word_valid;
 
   rrc_merge u_merge (
     .clk                (core_clk),
