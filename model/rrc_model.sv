@@ -532,6 +532,7 @@ package rrc_model;
     int        fault_quiet;
     bit        overrun_possible [GROUPS];
     bit        overrun_certain [GROUPS];
+    bit        read_ended;             // an rx reset has ended the running read
     int        lag_limit;
     int        largest_lag [GROUPS];
 
@@ -591,10 +592,12 @@ package rrc_model;
       longest_jump = 0;
       fault_open = 0;
       fault_quiet = 0;
+      read_ended = 0;
       bank_pending = 0;
     endfunction
 
     function void group_reset(int group);
+      if (read != null) read_ended = 1;
       epochs[group] = new(group, epoch_count[group]);
       epoch_count[group]++;
     endfunction
@@ -633,7 +636,8 @@ package rrc_model;
         open_fault();
         fault_quiet = 0;
       end
-      if (lag > DESKEW_DEPTH + 24) overrun_certain[group] = 1;
+      // The read that an rx reset ended holds no samples, whatever its lag.
+      if (lag > DESKEW_DEPTH + 24 && !read_ended) overrun_certain[group] = 1;
     endfunction
 
     // Samples the running read holds back in the least buffered group, or -1.
@@ -793,6 +797,7 @@ package rrc_model;
         end
       end
       fault_open = 0;
+      read_ended = 0;
       delivered_any = 0;
     endfunction
 
@@ -1022,6 +1027,7 @@ package rrc_model;
         if (fresh != null && try_read(fresh, index, data, spare, spare_wrong, spare_missing)) begin
           close_read();
           read = fresh;
+          read_ended = 0;
           restarts++;
           resync = 1;
           if (((index - last_delivered) & 16'hFFFF) > longest_jump) longest_jump = (index - last_delivered) & 16'hFFFF;

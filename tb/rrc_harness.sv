@@ -394,6 +394,12 @@ module rrc_harness
     cfg_rvalid = axi_rvalid;
     cfg_rdata = axi_rdata;
     cfg_rresp = axi_rresp;
+  end
+
+  // The bench's own AXI outputs are taken at the rising edge, as the block
+  // takes them. An access raised with `now` can change them after the
+  // falling edge, and a transfer in that cycle would otherwise be missed.
+  always @(posedge cfg_clk) begin
     cfg_awvalid = axi_awvalid;
     cfg_wvalid = axi_wvalid;
     cfg_bready = axi_bready;
@@ -668,14 +674,24 @@ module rrc_harness
   end
 
   logic        last_bvalid = 1'b0;
-  logic        last_bready = 1'b0;
   logic [1:0]  last_bresp = '0;
   logic        last_rvalid = 1'b0;
-  logic        last_rready = 1'b0;
   logic [31:0] last_rdata = '0;
   logic [1:0]  last_rresp = '0;
   bit          write_address_seen = 0;
   bit          write_data_seen = 0;
+
+  // write handshakes since the last response, at the rising edge
+  always @(posedge cfg_clk) begin
+    if (cfg_live) begin
+      if (!cfg_rst_n || (cfg_bvalid === 1'b1 && axi_bready)) begin
+        write_address_seen = 0;
+        write_data_seen = 0;
+      end
+      if (axi_awvalid && cfg_awready === 1'b1) write_address_seen = 1;
+      if (axi_wvalid && cfg_wready === 1'b1) write_data_seen = 1;
+    end
+  end
 
   always @(negedge cfg_clk) begin
     if (cfg_live) begin
@@ -692,11 +708,11 @@ module rrc_harness
         assert (!$isunknown({axi_rdata, axi_rresp})) else fail("axi_rdata or axi_rresp is unknown with axi_rvalid");
       end
       if (cfg_rst_n && !cfg_reset_since) begin
-        if (last_bvalid === 1'b1 && !last_bready) begin
+        if (last_bvalid === 1'b1 && !cfg_bready) begin
           assert (axi_bvalid === 1'b1 && axi_bresp === last_bresp)
             else fail("the write response changed before axi_bready");
         end
-        if (last_rvalid === 1'b1 && !last_rready) begin
+        if (last_rvalid === 1'b1 && !cfg_rready) begin
           assert (axi_rvalid === 1'b1 && axi_rdata === last_rdata && axi_rresp === last_rresp)
             else fail("the read data changed before axi_rready");
         end
@@ -704,20 +720,10 @@ module rrc_harness
           assert (write_address_seen && write_data_seen) else fail("axi_bvalid rose before address and data were taken");
         end
       end
-
-      // write handshakes since the last response
-      if (!cfg_rst_n || (axi_bvalid === 1'b1 && axi_bready)) begin
-        write_address_seen = 0;
-        write_data_seen = 0;
-      end
-      if (axi_awvalid && axi_awready === 1'b1) write_address_seen = 1;
-      if (axi_wvalid && axi_wready === 1'b1) write_data_seen = 1;
     end
     last_bvalid = axi_bvalid;
-    last_bready = axi_bready;
     last_bresp = axi_bresp;
     last_rvalid = axi_rvalid;
-    last_rready = axi_rready;
     last_rdata = axi_rdata;
     last_rresp = axi_rresp;
     cfg_reset_since = 0;
@@ -975,9 +981,9 @@ module rrc_harness
     int references [GROUPS] = '{0, 3, 5, 7};
     real ratio;
     set_clocks(RX_100, RX_100, RX_100, RX_100);
-    plain_tapes(5400, 120, 64, 6, references);
+    plain_tapes(6400, 120, 512, 6, references);
     power_on();
-    configure(32'h0000_1202, 32'h0010_F0A5, 32'h10, 32'h0000_7530);
+    configure(32'h0000_1232, 32'h0010_F0A5, 32'h10, 32'h0000_7530);
     random_coefficients(1);
     step("read started with det_ready low");
     ready_mode = 0;
@@ -997,7 +1003,7 @@ module rrc_harness
     if (burst_bubbles != 0 || ratio < 32.0) fail($sformatf("%0d idle cycles with words buffered and det_ready high", burst_bubbles));
 
     wait_position(0, 5000);
-    settle("workload", 64);
+    settle("workload", 512);
     check_resyncs("workload", 0, 0);
   endtask
 
@@ -1008,14 +1014,15 @@ module rrc_harness
     set_clocks(RX_100, RX_58, 12.5, 15.0);
     every_edge[0] = 1;
     every_edge[1] = 1;
-    plain_tapes(9800, 150, 64, 8, references);
+    plain_tapes(9800, 150, 512, 8, references);
     power_on();
+    reg_write(12'h004, 32'h0000_1030);
     random_coefficients(1);
     step("group 0 at 100 MHz and group 1 at 58 MHz, rx_valid in every cycle");
     start_streams();
     send_command(retry_command(OP_READ, 16'h0400, 1, 1, 0));
     core_cycles(9000);
-    stop_mid(64);
+    stop_mid(512);
     drain();
     if (model.restarts < 1) fail("the fast group never ended the read");
     check_faults("rate");
@@ -1027,11 +1034,11 @@ module rrc_harness
     clear_faults();
     every_edge[0] = 0;
     every_edge[1] = 0;
-    rewind(150 + 2 * 64 + 32);
+    rewind(150 + 2 * 512 + 32);
     send_command(retry_command(OP_READ, 16'h0600));
     start_streams();
     core_cycles(3000);
-    settle("rate recovered", 64);
+    settle("rate recovered", 512);
     check_resyncs("rate recovered", 0, 0);
   endtask
 
@@ -1041,8 +1048,9 @@ module rrc_harness
     int references [GROUPS] = '{0, 2, 4, 6};
     int mark;
     set_clocks(11.1, 13.33, 15.15, RX_58);
-    plain_tapes(5200, 100, 64, 10, references);
+    plain_tapes(5200, 100, 512, 10, references);
     power_on();
+    reg_write(12'h004, 32'h0000_1030);
     reg_write(12'h010, 32'h0000_6420);
     random_coefficients(1);
     start_streams();
@@ -1067,7 +1075,7 @@ module rrc_harness
     rx_reset_pulse(2);
     wait_restarts(model.restarts_cleared + 1);
     wait_words(3 * 64);
-    settle("rx reset", 64);
+    settle("rx reset", 512);
     check_resyncs("rx reset", 1, 1);
     expect_field(12'h018, 32'h4, 32'h4, "STATUS.resync after the rx reset");
   endtask
@@ -1328,8 +1336,9 @@ module rrc_harness
     int references [GROUPS] = '{0, 0, 0, 0};
     set_clocks(RX_100, RX_100, RX_100, RX_100);
     tape_period = 15.0;
-    plain_tapes(8000, 100, 64, 6, references);
+    plain_tapes(8000, 100, 256, 6, references);
     power_on();
+    reg_write(12'h004, 32'h0000_1020);
     random_coefficients(1);
     start_streams();
     send_command(retry_command(OP_READ, 16'h0A00));
@@ -1358,7 +1367,7 @@ module rrc_harness
 
     step("random det_ready");
     ready_mode = 0;
-    core_cycles(150);
+    core_cycles(80);
     burst_bubbles = 0;
     burst_on = 1;
     ready_percent = 60;
@@ -1368,7 +1377,7 @@ module rrc_harness
     if (burst_bubbles != 0) fail($sformatf("%0d cycles of det_ready high moved no word under random stalls", burst_bubbles));
     ready_mode = 1;
     wait_position(0, 7000);
-    settle("back-pressure", 64);
+    settle("back-pressure", 256);
     check_resyncs("back-pressure", 0, 0);
   endtask
 
