@@ -636,7 +636,7 @@ and sampled by registers of the top, on ``core_clk``.
      - one equalized sample per lane, in read order
    * - ``stat_flags``
      - out
-     - 8
+     - 6
      - [0] overflow, [1] underflow, [2] overrun, [3] dropped (sticky), [4]
        running, [5] stopped (not running, or overrun since the last
        ``rd_flush``)

@@ -39,7 +39,7 @@ module rrc_group #(
   output logic [15:0] mark_time,
   output logic        eq_valid,
   output logic [63:0] eq_data,
-  output logic [7:0]  stat_flags,
+  output logic [5:0]  stat_flags,
   output logic [15:0] stat_drops
 );
 
@@ -493,7 +493,7 @@ module rrc_group #(
   assign eq_valid     = eq_valid_q;
   assign eq_data      = eq_data_q;
   assign cfg_rd_data  = cfg_rd_data_q;
-  assign stat_flags   = {2'b00, stopped_q, group_running, flag_q};
+  assign stat_flags   = {stopped_q, group_running, flag_q};
   assign stat_drops   = drops_q;
 
   // Scan chains are stitched after placement.

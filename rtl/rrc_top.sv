@@ -106,6 +106,11 @@ module rrc_top (
   logic [3:0]   eq_valid;
   logic [255:0] eq_data;
   logic [31:0]  stat_flags;
+
+  // Each group's status fills the low six bits of its byte
+  for (genvar g = 0; g < 4; g++) begin : g_stat_spare
+    assign stat_flags[8*g+7:8*g+6] = 2'b00;
+  end
   logic [63:0]  stat_drops;
   logic [127:0] cfg_rd_data;
 
@@ -144,7 +149,7 @@ module rrc_top (
     .mark_time      (mark_time[15:0]),
     .eq_valid       (eq_valid[0]),
     .eq_data        (eq_data[63:0]),
-    .stat_flags     (stat_flags[7:0]),
+    .stat_flags     (stat_flags[5:0]),
     .stat_drops     (stat_drops[15:0])
   );
 
@@ -182,7 +187,7 @@ module rrc_top (
     .mark_time      (mark_time[31:16]),
     .eq_valid       (eq_valid[1]),
     .eq_data        (eq_data[127:64]),
-    .stat_flags     (stat_flags[15:8]),
+    .stat_flags     (stat_flags[13:8]),
     .stat_drops     (stat_drops[31:16])
   );
 
@@ -220,7 +225,7 @@ module rrc_top (
     .mark_time      (mark_time[47:32]),
     .eq_valid       (eq_valid[2]),
     .eq_data        (eq_data[191:128]),
-    .stat_flags     (stat_flags[23:16]),
+    .stat_flags     (stat_flags[21:16]),
     .stat_drops     (stat_drops[47:32])
   );
 
@@ -258,7 +263,7 @@ module rrc_top (
     .mark_time      (mark_time[63:48]),
     .eq_valid       (eq_valid[3]),
     .eq_data        (eq_data[255:192]),
-    .stat_flags     (stat_flags[31:24]),
+    .stat_flags     (stat_flags[29:24]),
     .stat_drops     (stat_drops[63:48])
   );
 

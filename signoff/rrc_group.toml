@@ -82,3 +82,8 @@ scheme = "other"
 from = ["core_rst_n", "rx_rst_n"]
 modes = ["shift"]
 reason = "scan_mode hands the reset pins straight to the flops, so shifting never pulses a reset"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_wr_data"]
+reason = "one register bus serves every partition register; with EQ_TAPS = 2 the fields of taps 2 and 3 and the unused bits between fields are ignored, as the COEF register specifies"
