@@ -369,9 +369,16 @@ Partition
 Top
 ~~~
 
-* The partitions sit in a row under the north core edge in orientation R0, in
-  group order (the group of an instance is that of the ``rx_clk``\ *g* port
-  that reaches it). The 20.16 um channels hold no rows.
+* The partitions sit in a row in orientation R0, in group order (the group of
+  an instance is that of the ``rx_clk``\ *g* port that reaches it), under a
+  band of six rows (22.68 um) along the north core edge. The 20.16 um channels
+  hold no rows.
+* The rx band holds one buffer for each rx port, straight under its pin in one
+  of the band's two top rows, since a buffer is wider than the pin pitch of
+  1.44 um. The lower 10 um of the band is the halo over the partitions and has
+  no rows. The band is left out of the top's own core when utilization is
+  counted, and the core is made taller by the band, so the south band keeps
+  its height.
 * The merge SRAMs sit on the south core edge in orientation MX, pins facing the
   partitions. Each is centred under the partition whose ``eq_data`` pins reach
   it first; merge SRAMs 1 and 2 move 60.48 um outward. This leaves a centre
@@ -379,8 +386,8 @@ Top
   edge, also MX, with 55.8 um beside each of them.
 * The AXI register file and the reset synchronizer of ``cfg_rst_n`` are held
   in a region between the west core edge and merge SRAM 0.
-* Each rx pin of the north edge is straight above the partition pin that it
-  feeds (Metal4). ``make north-pins`` writes their order west to east into
+* Each rx pin of the north edge is straight above the partition pin that its
+  buffer feeds (Metal4). ``make north-pins`` writes their order west to east into
   ``build/rrc_top/north_pins.txt`` (``flow/north_pins.tcl``).
 * ``core_clk`` is on Metal4 at the south edge centre, between the history
   SRAMs. The south edge carries, on TopMetal1 at 6.56 um, the 64 bits of
@@ -475,8 +482,8 @@ placed DEF and fails on each of these misses:
   cells in it;
 * deskew SRAMs that are not R0 on the north core edge, or an rx channel that
   is not 100 um +- 10% wide and centred;
-* partitions out of group order, not R0 or not under the north core edge, or
-  channels over 30 um;
+* partitions out of group order, not R0 or not under the rx band at the north
+  core edge, or channels over 30 um;
 * merge and history SRAMs that are not MX on the south core edge, merge SRAMs
   0 and 3 more than a site off their partition's centre, merge SRAMs 1 and 2
   not 40 to 90 um outward, history SRAMs outside the centre gap or off its

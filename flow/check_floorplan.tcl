@@ -103,8 +103,13 @@ foreach inst [$block getInsts] {
         lappend cells $inst
     }
 }
+# The top's rx band holds only the port buffers and is left out as well.
 lassign $core x1 y1 x2 y2
 set own_core [expr {($x2 - $x1) * ($y2 - $y1) - $partition_area}]
+if {[info exists rx_band_rows]} {
+    set rx_band [expr {$rx_band_rows * $row_height}]
+    set own_core [expr {$own_core - ($x2 - $x1) * $rx_band}]
+}
 set placed_utilization [expr {($cell_area + $sram_area) / $own_core}]
 puts [format "utilization %.1f%% (cells %.0f um2, SRAMs %.0f um2, own core %.0f um2)" \
     [expr {100 * $placed_utilization}] $cell_area $sram_area $own_core]
@@ -179,7 +184,8 @@ if {$level eq "rrc_group"} {
     foreach inst $partitions group {0 1 2 3} {
         set box [box_um [$inst getBBox]]
         expect {[$inst getOrient] eq "R0"} "partition $group is [$inst getOrient], not R0"
-        expect {[near [lindex $box 3] $core_top 0.5]} "partition $group is not under the north core edge"
+        expect {[near [lindex $box 3] [expr {$core_top - $rx_band}] 0.5]} \
+            "partition $group is not under the rx band at the north core edge"
         if {$previous ne ""} {
             set channel [expr {[lindex $box 0] - [lindex $previous 2]}]
             expect {$channel >= 0 && $channel <= $partition_channel_max} \

@@ -55,6 +55,40 @@ proc corner_libraries {corner} {
 
 set sdc_file [file normalize $::env(SDC_FILE)]
 
+# CORNER RC
+# Sign-off extracts with the platform's single set of rules and scales every
+# capacitance to its maximum at the slow corner and its minimum at the fast one.
+# The estimates and the extraction here take the same factors, so that the flow
+# judges setup at the RC of sign-off.
+set capacitance_scale {slow 1.12 typ 1.0 fast 0.88}
+
+proc set_corner_rc {} {
+    source $::rc_script
+    set file [open $::rc_script]
+    set lines [split [read $file] \n]
+    close $file
+    foreach corner $::corners {
+        set scale [dict get $::capacitance_scale $corner]
+        set target [expr {[llength $::corners] > 1 ? [list -corner $corner] : {}}]
+        foreach line $lines {
+            if {[regexp {^(set_layer_rc -layer \S+|set_wire_rc -signal|set_wire_rc -clock) -resistance (\S+) -capacitance (\S+)} \
+                $line -> command resistance capacitance]} {
+                {*}$command {*}$target -resistance $resistance -capacitance [expr {$capacitance * $scale}]
+            }
+        }
+    }
+}
+
+# A copy of an extracted SPEF with the corner's capacitance
+proc scale_spef {spef corner out} {
+    set file [open $spef]
+    set text [read $file]
+    close $file
+    set file [open $out w]
+    puts -nonewline $file [string map [list "*C_UNIT 1 PF" "*C_UNIT [dict get $::capacitance_scale $corner] PF"] $text]
+    close $file
+}
+
 # SESSION
 set_thread_count $::env(THREADS)
 if {[llength $corners] > 1} {
@@ -149,7 +183,7 @@ proc read_constraints {} {
         }
         set_mode func
     }
-    source $::rc_script
+    set_corner_rc
     return 1
 }
 

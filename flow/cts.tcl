@@ -9,25 +9,45 @@ set block [ord::get_db_block]
 
 # PORT BUFFERS
 # Every switching port gets a buffer of its own, and the clock and constant
-# ports none. At the top the rx ports feed the partition pins straight below
-# them, with no rows in between. These nets are left untouched from here on,
-# since any buffer on them would land in the band, and the partitions buffer
-# the bus and fix its hold themselves.
+# ports none.
 set partitions [partitions_by_group]
+buffer_ports
+
+# RX BUFFERS
+# Each rx buffer stands in the band straight under its pin, alternating between
+# the two top rows because a buffer is wider than the pin pitch. Its nets are
+# then held, so that no repair moves the bus off its straight path down to the
+# partition pin. The partitions fix the hold of the bus themselves.
+set rows [lsort -integer -decreasing -unique [lmap row [$block getRows] {expr {[[$row getBBox] yMin]}}]]
 set rx_nets {}
+set rx_cells {}
+set index 0
 foreach partition $partitions {
     foreach iterm [$partition getITerms] {
         set pin [[$iterm getMTerm] getName]
-        if {[string match rx_* $pin] && $pin ne "rx_clk" && [$iterm isInputSignal]} {
-            lappend rx_nets [[$iterm getNet] getName]
-        }
+        if {![string match rx_* $pin] || $pin eq "rx_clk" || ![$iterm isInputSignal]} continue
+        set net [$iterm getNet]
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set buffer [$driver getInst]
+        set port_net [[$buffer findITerm A] getNet]
+        set pin_box [[lindex [[lindex [$port_net getBTerms] 0] getBPins] 0] getBBox]
+        set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+        set width [[$buffer getMaster] getWidth]
+        $buffer setOrient R0
+        $buffer setLocation [expr {$pin_x - $width / 2}] [lindex $rows [expr {$index % 2}]]
+        $buffer setPlacementStatus PLACED
+        lappend rx_nets [$net getName] [$port_net getName]
+        lappend rx_cells [$buffer getName]
+        incr index
     }
 }
+puts "placed $index rx buffers under their pins"
+detailed_placement
 if {[llength $rx_nets]} {
     set_dont_touch [get_nets $rx_nets]
+    set_dont_touch [get_cells $rx_cells]
 }
-buffer_ports
-detailed_placement
 
 # PARTITION CLOCK PINS
 # The partitions leave their clocks while the trees are built, so that the

@@ -77,7 +77,8 @@ if {$level eq "rrc_group"} {
     set partition_width [um [$partition_master getWidth]]
     set partition_height [um [$partition_master getHeight]]
     set core_width [expr {4 * $partition_width + 3 * $partition_channel}]
-    set core_height [expr {ceil(($needed_area + $partition_area) / $core_width / $row_height) * $row_height}]
+    set rx_band [expr {$rx_band_rows * $row_height}]
+    set core_height [expr {ceil(($needed_area + $partition_area) / $core_width / $row_height) * $row_height + $rx_band}]
 }
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
@@ -130,9 +131,9 @@ if {$level eq "rrc_group"} {
     create_blockage -soft -region [list [expr {$west_x + $sram_width}] [expr {$sram_y - $macro_halo}] $east_x $core_top]
 } else {
     # PARTITIONS
-    # In a row under the north edge, in group order.
+    # In a row under the north edge, in group order, with the rx band above them.
     set partitions [partitions_by_group]
-    set partition_y [expr {$core_top - $partition_height}]
+    set partition_y [expr {$core_top - $rx_band - $partition_height}]
     set partition_centres {}
     foreach inst $partitions index {0 1 2 3} {
         set x [expr {$core_left + $index * ($partition_width + $partition_channel)}]

@@ -11,8 +11,8 @@ set block [ord::get_db_block]
 # The partition's abstract carries no antenna areas, so a long top net that
 # ends on one of its pins is unprotected. A diode goes beside each partition
 # input pin that a top cell drives and beside each gate that a partition
-# output drives. The rx pins are fed straight from the ports above them, with
-# no rows in between, and get none.
+# output drives. The rx pins are fed by buffers a few microns above them,
+# whose held nets take no diode.
 if {[llength $block_masters]} {
     set diode_master [[ord::get_db] findMaster $antenna_cell]
     set diode_count 0
@@ -28,7 +28,7 @@ if {[llength $block_masters]} {
             set net [$iterm getNet]
             if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
             if {[$iterm isInputSignal]} {
-                if {[llength [$net getBTerms]]} continue
+                if {[llength [$net getBTerms]] || [$net isDoNotTouch]} continue
                 lassign [$iterm getAvgXY] found x y
                 if {$found} {
                     add_diode $net $x $y
@@ -93,10 +93,12 @@ check_antennas
 save_stage route
 
 # ROUTED TIMING
-# The extraction reaches the timer through its SPEF.
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $build_dir/route.spef
-read_spef $build_dir/route.spef
+foreach corner $corners {
+    scale_spef $build_dir/route.spef $corner $build_dir/route.$corner.spef
+    read_spef -corner $corner $build_dir/route.$corner.spef
+}
 report_stage route
 
 if {$violations > 0} {

@@ -8,6 +8,7 @@ set utilization_band {0.02 0.03}  ;# below and above, for the repair after place
 set core_margin 7.5
 set partition_channel 20.16
 set partition_channel_max 30.0
+set rx_band_rows 6              ;# the 10 um halo and three rows for the rx buffers, north of the partitions
 set merge_master RM_IHPSG13_1P_512x64_c2_bm_bist
 set history_master RM_IHPSG13_1P_256x32_c2_bm_bist
 set merge_shift 60.48           ;# merge SRAMs 1 and 2, outward

@@ -18,7 +18,8 @@ if {$view eq "abstract"} {
     # top counts at its own pins.
     read_constraints
     extract_parasitics -ext_model_file $rcx_rules
-    write_spef $view_dir/timing/$level.$view.spef
+    write_spef $build_dir/views_$view.spef
+    scale_spef $build_dir/views_$view.spef $view $view_dir/timing/$level.$view.spef
     read_spef $view_dir/timing/$level.$view.spef
     write_timing_model -library_name ${level}_$view $view_dir/$level.$view.lib
 }

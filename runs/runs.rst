@@ -132,3 +132,38 @@ for the top.
 Top runs 1 to 6 give slack after the clock trees, since they stop at global
 route. Sign-off figures are in ``partition_to_gds.rst`` and
 ``top_global_route.rst``.
+
+Top with the rx band
+--------------------
+
+The top was rebuilt with a band of six rows along the north edge and one
+buffer under each rx pin (264 placed), the shift-mode rx bus counted from the
+partition's mean ``rx_clk`` arrival, and the capacitance scaled to sign-off's
+maximum and minimum at the slow and fast corners. The die is 6651.84 by
+1364.58 um (aspect 4.87). After the clock trees:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode and corner
+     - setup WNS
+     - hold WNS
+   * - func slow
+     - +0.504
+     - +0.335
+   * - func fast
+     - +2.800
+     - +0.100
+   * - shift slow
+     - +1.080
+     - -0.037
+   * - shift fast
+     - +3.155
+     - +0.102
+
+The flow reads the shift constraints before the shift scenes exist, so it
+cannot measure the partition's latency there and counts the rx bus from the
+port, which is harder than sign-off. The first routing stage stopped on an
+antenna diode for a held rx net, and was started again with those nets
+skipped. Routing, sign-off and a new trial at 50% utilization were not run in
+this round.
