@@ -195,6 +195,11 @@ dict for {index members} [lsort -stride 2 -integer -index 0 $chains] {
     # its own, driven from the last flop by a buffer, and the tie is removed
     # where nothing else reads it.
     set tied_net [$port_out getNet]
+
+    # The tie net keeps the port's name and may go on feeding tied SRAM pins,
+    # which a netlist written from the DEF would then show as a second driver
+    # of the port. It is renamed before the port leaves it.
+    $tied_net rename "scan_tie_$index"
     set out_net [odb::dbNet_create $block "scan_out_$index"]
     $port_out connect $out_net
     remove_dead $tied_net
