@@ -194,8 +194,8 @@ placed-rrc_group: $(BUILD)/rrc_group/detail_place.def FORCE
 		-D layout=$(BUILD)/rrc_group/detail_place --out $(BUILD)/signoff/rrc_group.placed
 
 # CI
-# Mutants join the checks once the bench passes: make ci CI_CHECKS=lock,design,bench,mutants
-CI_CHECKS ?= lock,design,bench
+# The bench passes, so the mutants run in CI too.
+CI_CHECKS ?= lock,design,bench,mutants
 CI_STEPS = $(foreach level,$(LEVELS),checks-$(level)) detail_place-rrc_group placed-rrc_group \
 	equivalence $(foreach level,$(LEVELS),early-$(level)) check-floorplan-rrc_group
 

@@ -40,7 +40,7 @@ Partition, in pipeline order:
 #. Re-equalizer (``rrc_equalizer``, one per track) with ``EQ_TAPS`` taps.
    ``EQ_TAPS`` is the sizing parameter. At the first synthesis the block
    counted 99,645 logic cells with 2 taps, 108,881 with 3 and 118,437 with 4
-   (``runs/synthesis.rst``), so 2 taps come nearest the planned 85,000 and are
+   (run record *First synthesis*), so 2 taps come nearest the planned 85,000 and are
    built.
 #. Output register ``eq_data[63:0]``, ``eq_valid``.
 
