@@ -165,3 +165,8 @@ check-floorplan-$(1): $(BUILD)/$(1)/$(CHECK_STAGE).odb flow/check_floorplan.tcl
 endef
 
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call check_floorplan,$(level))))
+
+# README PICTURE
+# The committed picture of the top is the final picture, scaled to 1200 pixels.
+runs/rrc_top_layout.png: $(BUILD)/rrc_top/pictures/final.png
+	convert $< -resize 1200x $@

@@ -128,6 +128,24 @@ for the top.
      - 0
      - 7,358,249
      - ``top_global_route.rst``
+   * - partition 5, debugged RTL, six status bits
+     - finish, views
+     - +1.043 (sign-off)
+     - 0
+     - +0.071 (sign-off)
+     - 0
+     - 0
+     - 556,800 (cells only)
+     - ``final_layout.rst``
+   * - top 9, rx band, debugged RTL
+     - finish
+     - -0.557 (sign-off)
+     - -2.25
+     - +0.007 (sign-off)
+     - 0
+     - 0
+     - 577,730 (cells only)
+     - ``final_layout.rst``
 
 Top runs 1 to 6 give slack after the clock trees, since they stop at global
 route. Sign-off figures are in ``partition_to_gds.rst`` and
