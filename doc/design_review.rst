@@ -104,7 +104,8 @@ First review
      - low
      - 2.0 ns to a partition pin and 2.3 ns inside it. The rx tree is built to
        about 1.2 ns.
-     - insertion and skew measured on the routed design (not yet run)
+     - the project's clock-tree check on the routed design: 2.37 ns and
+       0.47 ns with the router's extraction
 
 Second review
 -------------
@@ -138,7 +139,7 @@ Second review
        ``MISS_COUNT``. The reference lane is a register per group, so the
        host can move it off a dead head. An automatic move to another lane is
        not built.
-     - ``marks``
+     - ``merge`` (a missed reference mark, a dead reference lane)
    * - S3
      - ``rx_rst_n0`` reaches core logic through a reset synchronizer, which
        asserts asynchronously: it clears the read pointer and the deskew write
@@ -148,7 +149,8 @@ Second review
      - A domain's flops are reset only by its own reset. The rx reset reaches
        the core side as a synchronized level that clears its state
        synchronously, and the buffer restarts by handshake.
-     - ``reset_sweep``, ``resets``; the crossings check of sign-off
+     - ``reset_sweep`` (an rx reset at twelve phases across one transfer),
+       ``resets``; sign-off's crossings check
    * - S4
      - A shift of a whole group by 4 samples moves the group term by 4, and
        every lane measured against the old prediction moves by 4 more.
@@ -156,7 +158,7 @@ Second review
      - The reference lane's deviation from the prediction is taken out of
        every lane's measurement of the same codeword, and lanes already sent
        are sent again corrected.
-     - ``marks``
+     - ``merge`` (a time shift of a whole group)
    * - S5
      - The first read of a failed codeword has left the block before the
        capture command can arrive, so the capture stores the second read.
