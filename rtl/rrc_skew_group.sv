@@ -58,14 +58,14 @@ module rrc_skew_group #(
   mode_t       mode_q;
   mode_t       mode_d;
   logic        moved_q;                    // window edge already advanced in HOLD
-  logic        sent_q;                     // final transfer sent, commit still held
+  logic        sent_q;                     // final transfer sent, not yet committed
   logic        meas_done_q;
   logic        miss_q;
   logic        ref_seen_q;
   logic [7:0]  marked_q;
   logic [7:0]  unsent_q;
   logic [7:0]  unsent_d;
-  logic [7:0]  ref_offset_q;               // reference mark against the window's low edge
+  logic [7:0]  ref_error_q;                // reference mark against the window's low edge
   logic [15:0] base_q;                     // G of the codeword being measured
   logic [15:0] window_low_q;               // P - MARK_WINDOW
   logic [SPLIT-1:0] prior_low_q;
@@ -121,18 +121,15 @@ module rrc_skew_group #(
   assign send_update = measuring && free && (unsent_q != 8'd0);
   assign send        = send_final || send_update;
 
-  // A restart or halt takes a held commit at once, so the kept offsets are the ones last sent.
-  assign commit = holding && (send_final || sent_q) && (!commit_hold || restart || halt);
+  // The filter state takes the final transfer from the output registers one cycle or more
+  // after it is sent, so it always matches what the partition holds. A restart or halt takes
+  // a held commit at once.
+  assign commit = holding && sent_q && (!commit_hold || restart || halt);
 
   // The next codeword's window opens while this one still waits for its start.
   assign lag = holding && moved_q && meas_done_q && opened && !restart;
 
   // FILTER DATAPATH
-  logic [7:0] ref_error;
-
-  // Without a reference mark the lanes are measured against P itself.
-  assign ref_error = ref_seen_q ? ref_offset_q : {1'b0, mark_window};
-
   for (genvar lane = 0; lane < 8; lane++) begin : g_lane
     logic       raw_clk;
     logic [7:0] raw_q;                     // lane mark against the window's low edge
@@ -158,7 +155,7 @@ module rrc_skew_group #(
     end
 
     assign prior     = prior_q[9*lane +: 9];
-    assign deviation = {2'b00, raw_q} - {2'b00, ref_error} - {prior[8], prior};
+    assign deviation = {2'b00, raw_q} - {2'b00, ref_error_q} - {prior[8], prior};
     assign step      = marked_q[lane] ? 9'($signed(deviation) >>> filter_shift) : 9'd0;
 
     // The sum lies between O(j-1) and d, so it cannot leave the 9-bit range.
@@ -227,20 +224,27 @@ module rrc_skew_group #(
   end
 
   // REFERENCE MARK
+  logic ref_enable;
   logic ref_clk;
+
+  assign ref_enable = ref_accept || clear;
 
   rrc_clock_gate u_ref_gate (
     .clk         (clk),
-    .enable      (ref_accept),
+    .enable      (ref_enable),
     .test_enable (scan_en),
     .gated_clk   (ref_clk)
   );
 
+  // Until the reference mark arrives the lanes are measured against P itself, which lies
+  // MARK_WINDOW above the window's low edge.
   always_ff @(posedge ref_clk or negedge rst_n) begin
     if (!rst_n) begin
-      ref_offset_q <= 8'd0;
+      ref_error_q <= 8'd0;
+    end else if (clear) begin
+      ref_error_q <= {1'b0, mark_window};
     end else begin
-      ref_offset_q <= mark_offset[7:0];
+      ref_error_q <= mark_offset[7:0];
     end
   end
 
@@ -319,7 +323,7 @@ module rrc_skew_group #(
     end else if (seed_load) begin
       prior_low_q <= seed_data[63:8*GROUP];
     end else begin
-      prior_low_q <= value[SPLIT-1:0];
+      prior_low_q <= skew_offset_q[SPLIT-1:0];
     end
   end
 
@@ -329,7 +333,7 @@ module rrc_skew_group #(
     end else if (seed_load) begin
       prior_high_q <= seed_data[8*GROUP+7:0];
     end else begin
-      prior_high_q <= value[71:SPLIT];
+      prior_high_q <= skew_offset_q[71:SPLIT];
     end
   end
 

@@ -9,7 +9,7 @@ module rrc_skew_history (
   input  logic [287:0] committed,      // track t at [9t+8:9t]
   input  logic         cw_started,
   input  logic [15:0]  cw_index,
-  output logic         commit_hold,    // committed must not change in the next cycle
+  output logic         commit_hold,    // no commit at the end of this cycle
 
   // SEED REQUEST
   input  logic         read_start,
@@ -61,6 +61,8 @@ module rrc_skew_history (
   assign crossing      = cw_started && have_previous_q && ((index_change & set_bits) != 16'd0);
   assign current_slot  = 4'(cw_index >> ds_shift);
 
+  // A restart may commit offsets while a store still reads them, so the codeword before a
+  // restart never becomes a stored bank.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       have_previous_q <= 1'b0;
