@@ -1,7 +1,7 @@
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] common.tcl]
 
-read_db $build_dir/route.odb
+read_db $build_dir/eco.odb
 
 # FILL
 # Plain fill only, since IHP's decap cells break M1.b.

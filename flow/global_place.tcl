@@ -29,6 +29,9 @@ set options [list -skip_initial_place -density $density]
 if {$timed} {
     lappend options -timing_driven -keep_resize_below_overflow 0
 }
+if {$routability_driven} {
+    lappend options -routability_driven
+}
 global_placement {*}$options
 
 save_stage global_place

@@ -17,8 +17,10 @@ proc place_buffer {name master x y input output} {
     return $inst
 }
 
+# Nets take the name of their driver with _net added, since the written
+# netlist must not hold an instance and a net of one name.
 proc new_net {name} {
-    set net [odb::dbNet_create $::block $name]
+    set net [odb::dbNet_create $::block ${name}_net]
     $net setSigType CLOCK
     return $net
 }
@@ -37,12 +39,12 @@ foreach partition $partitions iterm $partition_clock_pins {
 set branch_y [expr {[lindex $pin_points 0 1] - round($htree_branch_depth * $dbu)}]
 
 # The top's tree moves from the pin to the tap.
-set top_net [new_net core_clk_top]
+set top_net [new_net core_clk_top_tap]
 foreach iterm [$port_net getITerms] {
     $iterm disconnect
     $iterm connect $top_net
 }
-set root_net [new_net core_clk_htree]
+set root_net [new_net core_clk_htree_root]
 set root [place_buffer core_clk_htree_root $htree_master $port_x $root_y $port_net $root_net]
 set tap [place_buffer core_clk_top_tap $htree_master [expr {$port_x + 10 * $dbu}] $root_y $root_net $top_net]
 
@@ -53,7 +55,7 @@ foreach side {west east} pair {{0 1} {2 3}} {
     set branch_net [new_net core_clk_htree_$side]
     lappend branches [place_buffer core_clk_htree_$side $htree_master $x $branch_y $root_net $branch_net]
     foreach group $pair {
-        set leaf_net [new_net core_clk_group$group]
+        set leaf_net [new_net core_clk_htree_group$group]
         place_buffer core_clk_htree_group$group $htree_master [lindex $pin_points $group 0] $branch_y \
             $branch_net $leaf_net
         [lindex $partition_clock_pins $group] connect $leaf_net

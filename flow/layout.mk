@@ -15,7 +15,7 @@ LAYOUT_TECH_LEF ?= $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 LAYOUT_CELL_LEF ?= $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 
 LAYOUT_LEVELS = rrc_group rrc_top
-LAYOUT_STAGES = floorplan scan_swap power_grid scan_stitch global_place detail_place cts route finish
+LAYOUT_STAGES = floorplan scan_swap power_grid scan_stitch global_place detail_place cts route eco finish
 PARTITION     = rrc_group
 ABSTRACT      = $(BUILD)/$(PARTITION)/abstract
 VIEWS         = $(BUILD)/$(PARTITION)/views
@@ -68,6 +68,7 @@ layout_inputs_detail_place = $(layout_inputs_global_place)
 layout_inputs_cts          = $(layout_inputs_global_place) $(if $(filter $(PARTITION),$(1)),,$(VIEWS)/$(PARTITION).fast.lib flow/htree.tcl) \
 	$(wildcard $(PNR_HOOK_DIR)/cts_options.tcl)
 layout_inputs_route        = $(layout_inputs_cts) $(PLATFORM_DIR)/rcx_patterns.rules $(wildcard $(PNR_HOOK_DIR)/route_options.tcl)
+layout_inputs_eco          = $(layout_inputs_route) $(wildcard $(PNR_HOOK_DIR)/eco_repair.tcl)
 layout_inputs_finish       = $(PLATFORM_DIR)/sg13g2.map flow/merge_gds.py $(if $(filter $(PARTITION),$(1)),,$(VIEWS)/$(PARTITION).gds)
 
 # $(call layout_stage,LEVEL,STAGE,PREVIOUS STAGE)
@@ -90,7 +91,8 @@ $(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_stage,$(level),global_plac
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_stage,$(level),detail_place,global_place)))
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_stage,$(level),cts,detail_place)))
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_stage,$(level),route,cts)))
-$(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_stage,$(level),finish,route)))
+$(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_stage,$(level),eco,route)))
+$(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_stage,$(level),finish,eco)))
 
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(BUILD)/$(level)/%.def: $(BUILD)/$(level)/%.odb ;))
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(BUILD)/$(level)/final.odb $(BUILD)/$(level)/final.def \

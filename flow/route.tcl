@@ -63,7 +63,7 @@ global_route -guide_file $build_dir/route.guide -congestion_report_file $report_
 # REPAIR ON GLOBAL ROUTES
 estimate_parasitics -global_routing
 report_stage global_route
-repair_design
+repair_design -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -40,6 +40,7 @@ set sync_first_stage {*stage_q\[0\]*}
 set signal_layers Metal2-Metal5
 set clock_layers Metal2-Metal5
 set density_margin 0.10         ;# over the cells' share of the free rows
+set routability_driven 0
 
 # CLOCK TREE
 # Liberty's fanout limit of 8 binds the tree as well, so no cluster is larger.
@@ -50,6 +51,8 @@ set clock_cluster_diameter 60
 set clock_skew_limit 0.25
 set setup_margin 0.05
 set hold_margin 0.10            ;# hold into the SRAMs needs it
+set cap_margin 0
+set eco_setup_margin 0.75       ;# the router's extraction read 0.57 ns more setup slack than the sign-off RC
 
 # ROUTING
 set route_adjustments {Metal2 0.65 Metal3 0.50 Metal4-Metal5 0.15}

@@ -55,6 +55,7 @@ set sync_first_stage {*stage_q\[0\]*}
 set signal_layers Metal2-TopMetal1
 set clock_layers Metal2-Metal5
 set density_margin 0.30         ;# over the cells' share of the free rows, to keep the band's logic close
+set routability_driven 1        ;# the tracker above the history SRAMs overflowed Metal3 and Metal5
 
 # CLOCK TREE
 # Liberty's fanout limit of 8 binds the tree as well, so no cluster is larger.
@@ -71,6 +72,8 @@ set balance_rounds 24
 set balance_tolerance 0.07      ;# about half the delay of one buffer
 set setup_margin 0.05
 set hold_margin 0.10            ;# hold into the SRAMs needs it
+set cap_margin 20               ;# percent, since extracted loads in the band reached 16% above the estimate
+set eco_setup_margin 0.75       ;# the router's extraction read 0.57 ns more setup slack than the sign-off RC
 
 # ROUTING
 set route_adjustments {Metal2 0.65 Metal3 0.50 Metal4-TopMetal1 0.15}
