@@ -10,6 +10,49 @@ foreach corner $corners {
     read_spef -corner $corner $build_dir/route.$corner.spef
 }
 report_stage eco_start
+set block [ord::get_db_block]
+set modes [lsort -unique [lmap scene [sta::scenes] {sta::scene_mode_name $scene}]]
+
+# LIMITS
+# The router's extraction leaves out the 12% of capacitance that sign-off adds
+# at the slow corner, so each output pin of the design gets its Liberty limit
+# that much tighter for the repair (300 fF for most cells, 64 fF at the SRAM
+# outputs). The limits stay in this session.
+set scale [dict get $capacitance_scale slow]
+set output_limits [dict create]
+foreach lib [corner_libraries slow] {
+    set file [open $lib]
+    set master ""
+    set pin ""
+    foreach line [split [read $file] \n] {
+        if {[regexp {^\s*cell\s*\(\s*"?([^")]+)"?\s*\)} $line -> master]} {
+            set pin ""
+        } elseif {[regexp {^\s*bus\s*\(\s*"?([^")]+)"?\s*\)} $line -> bus]} {
+            set pin "${bus}*"
+        } elseif {[regexp {^\s*pin\s*\(\s*"?([^")\[]+)"?\s*\)} $line -> name]} {
+            set pin $name
+        } elseif {$master ne "" && $pin ne "" && [regexp {^\s*max_capacitance\s*:\s*([0-9.eE+-]+)} $line -> limit]} {
+            dict set output_limits $master $pin $limit
+        }
+    }
+    close $file
+}
+set limited_pins 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![dict exists $output_limits $master]} continue
+    dict for {pin limit} [dict get $output_limits $master] {
+        set pins [get_pins -quiet [$inst getName]/$pin]
+        if {[llength $pins] == 0} continue
+        foreach mode $modes {
+            set_mode $mode
+            set_max_capacitance [expr {$limit / $scale}] $pins
+        }
+        incr limited_pins
+    }
+}
+set_mode func
+puts "tighter capacitance limits on $limited_pins output pins"
 
 # ROUTED REPAIR
 # The last misses are repaired on extracted parasitics, and only the nets that
@@ -21,11 +64,11 @@ set eco_hook $::env(HOOK_DIR)/eco_repair.tcl
 if {![file exists $eco_hook]} {
     error "no routed repair: $eco_hook is missing"
 }
+# The hook aims at eco_setup_margin and hold_margin, keeps cap_margin on the
+# limits, takes the platform's extraction rules and writes the router's
+# violations to eco_drc.rpt.
 set report_dir $build_dir/reports
 file delete -force $report_dir/eco_drc.rpt
-set eco_repair_options [list -setup_margin $eco_setup_margin -hold_margin $hold_margin \
-    -extract_args [list -ext_model_file $rcx_rules] \
-    -route_args [list -output_drc $report_dir/eco_drc.rpt -droute_end_iter $route_iterations]]
 run_hook eco_repair
 check_placement
 

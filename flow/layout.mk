@@ -77,7 +77,9 @@ $(BUILD)/$(1)/$(2).inputs: FORCE $(if $(3),$(BUILD)/$(1)/$(3).odb) $(call layout
 	@$$(call layout_stamp,flow/$(2).tcl flow/$(1).cfg.tcl $(LAYOUT_COMMON) $(if $(3),$(BUILD)/$(1)/$(3).odb) \
 		$$(wildcard $(call layout_inputs_$(2),$(1))),$(PNR_THREADS))
 
-$(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).inputs $(if $(3),$(BUILD)/$(1)/$(3).odb) $(call layout_inputs_$(2),$(1))
+# The stamp alone starts the stage, so that an input rebuilt with the same
+# content leaves the stages after it alone.
+$(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).inputs
 	@$$(call run_stage,$(1),$(2))
 
 $(2)-$(1): $(BUILD)/$(1)/$(2).odb
