@@ -276,10 +276,16 @@ $(foreach level,$(filter-out $(PARTITION),$(LEVELS)),$(foreach corner,$(VIEW_COR
 # Every level is built from its sources to GDS. The partition is signed off
 # whole and its views written, then the top follows, since its levels check
 # reads the partition's run.
-PROJECT_CHECKS ?= $(foreach level,$(LEVELS),check-floorplan-$(level))
+PROJECT_CHECKS ?= $(foreach level,$(LEVELS),check-floorplan-$(level)) own-checks
+
+# The partition's RTL check leaves its deskew arrays to the equivalence proof of
+# the final netlist, which therefore runs first.
+equivalence-final: FORCE
+	$(MAKE) equivalence EQ_STAGE=final EQ_DIR=$(BUILD)/rrc_group/equivalence_final
 
 signoff: FORCE
 	$(MAKE) $(BUILD)/rrc_group/$(FINAL_STAGE).gds
+	$(MAKE) equivalence-final
 	$(SIGNOFF) run signoff/rrc_group.toml -j $(SIGNOFF_JOBS)
 	$(MAKE) views-rrc_group
 	$(MAKE) $(BUILD)/rrc_top/$(FINAL_STAGE).gds

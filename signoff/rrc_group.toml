@@ -87,3 +87,12 @@ reason = "scan_mode hands the reset pins straight to the flops, so shifting neve
 what = "unread_input"
 names = ["cfg_wr_data"]
 reason = "one register bus serves every partition register; with EQ_TAPS = 2 the fields of taps 2 and 3 and the unused bits between fields are ignored, as the COEF register specifies"
+
+# The deskew's per-lane arrays (written, fill_count, alloc_count, pend_pos) are
+# named by element in the netlist and by flattened bit in the RTL, so the RTL
+# check pairs none of them and cannot decide the registers and SRAM controls that
+# they feed. The equivalence proof of the final netlist against the RTL
+# (make equivalence EQ_STAGE=final) covers them.
+[[retimed]]
+registers = ["u_deskew.*"]
+reason = "unpacked arrays named per element in the netlist; the final netlist is proved equal to the RTL by the project's equivalence run"

@@ -51,6 +51,13 @@ lef = "$views/rrc_group.lef"
 gds = "$views/rrc_group.gds"
 lib = { slow = "$views/rrc_group.slow.lib", typical = "$views/rrc_group.typ.lib", fast = "$views/rrc_group.fast.lib" }
 
+# The register file decodes whole words, and bits [20:19] of a retry command
+# must be 0 (interface, Retry command), so these inputs are read by nothing.
+[[allow]]
+what = "unread_input"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]", "retry_data[19]", "retry_data[20]"]
+reason = "byte lanes below a 32-bit register and the retry command's two zero bits"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
