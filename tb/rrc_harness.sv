@@ -124,6 +124,8 @@ module rrc_harness
   real    next_time [GROUPS] = '{0.0, 0.0, 0.0, 0.0};
   real    release_time [GROUPS] = '{0.0, 0.0, 0.0, 0.0};
   bit     dropped_possible [GROUPS] = '{0, 0, 0, 0};
+  bit     dropped_certain [GROUPS] = '{0, 0, 0, 0};
+  int     drops_floor [GROUPS] = '{0, 0, 0, 0};  // DROP_COUNT last read since a clear
   real    tape_period = RX_100;
   bit     core_live = 0;
 
@@ -151,6 +153,9 @@ module rrc_harness
           if ($realtime - release_time[g] < 400.0) dropped_possible[g] = 1;
         end else begin
           dropped_possible[g] = 1;
+          // A vector that arrives during an rx reset, with the core long out
+          // of reset, must show as dropped.
+          if (core_rst_n && $realtime - core_rise_time > 1000.0) dropped_certain[g] = 1;
         end
       end
 
@@ -222,6 +227,8 @@ module rrc_harness
     core_fall_time = $realtime;
     core_reset_since = 1;
     core_live = 1;
+    foreach (dropped_certain[g]) dropped_certain[g] = 0;
+    foreach (drops_floor[g]) drops_floor[g] = 0;
     model.core_reset();
   endtask
 
@@ -542,6 +549,9 @@ module rrc_harness
     if (response != expected) begin
       fail($sformatf("write 0x%08h to 0x%03h: response %0d, expected %0d", data, address, response, expected));
     end
+    if (address == 12'h040 && strobe[0] && data[0] && response == OKAY) begin
+      foreach (drops_floor[g]) drops_floor[g] = 0;
+    end
   endtask
 
   task automatic reg_read(bit [11:0] address, output bit [31:0] data, input bit now = 0);
@@ -551,6 +561,7 @@ module rrc_harness
     bit done;
     real start;
     int state;
+    int group;
     start = $realtime;
     axi_read(address, now, data, response, done);
     if (!done) return;
@@ -567,6 +578,16 @@ module rrc_harness
     model.read_register(address, expected, known);
     if (((data ^ expected) & known) != 0) begin
       fail($sformatf("register 0x%03h reads 0x%08h, expected 0x%08h (mask 0x%08h)", address, data, expected, known));
+    end
+
+    // drop counts only grow until a count clear
+    if (address >= 12'h030 && address <= 12'h03C && state == 0) begin
+      group = (address - 12'h030) >> 2;
+      if (data[15:0] < drops_floor[group]) begin
+        fail($sformatf("DROP_COUNT%0d fell from %0d to %0d without a count clear", group, drops_floor[group],
+                       data[15:0]));
+      end
+      drops_floor[group] = data[15:0];
     end
   endtask
 
@@ -898,6 +919,7 @@ module rrc_harness
                        model.largest_lag[g]));
       end
       if (status[4*g+3] && !dropped_possible[g]) fail($sformatf("%s: dropped set for group %0d with no vector in reset", where, g));
+      if (!status[4*g+3] && dropped_certain[g]) fail($sformatf("%s: dropped not set for group %0d after vectors in its rx reset", where, g));
       if (model.overrun_certain[g]) any_certain = 1;
       if (status[4*g+2]) any_overrun = 1;
       reg_read(12'h030 + 12'(4 * g), drops);
@@ -917,6 +939,7 @@ module rrc_harness
     reg_write(12'h040, 1);
     model.overrun_cleared();
     foreach (dropped_possible[g]) dropped_possible[g] = 0;
+    foreach (dropped_certain[g]) dropped_certain[g] = 0;
   endtask
 
   task automatic check_offsets(string where);
@@ -1009,8 +1032,37 @@ module rrc_harness
 
   // RATE CONTRACT BROKEN: 100 MHz AGAINST 58 MHZ, VALID IN EVERY CYCLE
 
+  // Clears the overrun bit of a group and waits for its next overrun, which
+  // must add at least one dropped vector to DROP_COUNT. The overflow bit is
+  // cleared in the same write.
+  task automatic next_overrun(int group, longint limit);
+    bit [31:0] status;
+    bit [31:0] count_then;
+    bit [31:0] count_now;
+    do begin
+      reg_write(12'h01C, 32'h5 << (4 * group));
+      reg_read(12'h030 + 12'(4 * group), count_then);
+      reg_read(12'h01C, status);
+    end while (status[4*group+2] && core_cycle < limit);
+    while (!status[4*group+2] && core_cycle < limit) begin
+      core_cycles(100);
+      reg_read(12'h01C, status);
+    end
+    if (!status[4*group+2]) begin
+      fail($sformatf("group %0d did not overrun again", group));
+      return;
+    end
+    core_cycles(20);
+    reg_read(12'h030 + 12'(4 * group), count_now);
+    $display("overrun of group %0d: DROP_COUNT%0d from %0d to %0d", group, group, count_then[15:0], count_now[15:0]);
+    if (count_now[15:0] <= count_then[15:0] && count_then[15:0] != 16'hFFFF) begin
+      fail($sformatf("an overrun of group %0d left DROP_COUNT%0d at %0d", group, group, count_now[15:0]));
+    end
+  endtask
+
   task automatic test_rate_overrun();
     int references [GROUPS] = '{0, 0, 0, 0};
+    longint start;
     set_clocks(RX_100, RX_58, 12.5, 15.0);
     every_edge[0] = 1;
     every_edge[1] = 1;
@@ -1021,7 +1073,9 @@ module rrc_harness
     step("group 0 at 100 MHz and group 1 at 58 MHz, rx_valid in every cycle");
     start_streams();
     send_command(retry_command(OP_READ, 16'h0400, 1, 1, 0));
-    core_cycles(9000);
+    start = core_cycle;
+    for (int k = 0; k < 2; k++) next_overrun(0, start + 6000);
+    while (core_cycle < start + 9000) @(posedge core_clk);
     stop_mid(512);
     drain();
     if (model.restarts < 1) fail("the fast group never ended the read");
@@ -1136,6 +1190,7 @@ module rrc_harness
     check_resyncs("rx resets", 4, 4);
     expect_field(12'h018, 32'h4, 32'h4, "STATUS.resync after the rx resets");
     expect_field(12'h01C, 32'h7777, 0, "EB_STATUS after the rx resets");
+    check_faults("rx resets");
 
     step("every reset at once, each released after its own minimum");
     reset_after_mark(0);
@@ -1252,7 +1307,7 @@ module rrc_harness
       4: return (k < 6) ? 0 : ((k < 9) ? 8 * (k - 5) : 24);
       5: return (k < 10) ? -20 : ((k < 34) ? -20 + (k - 9) : 4);
       6: return -30;
-      7: return 25 + group;
+      7: return (k < 16) ? 31 + group : 25 + group;
       default: return 0;
     endcase
   endfunction
@@ -1274,7 +1329,7 @@ module rrc_harness
     power_on();
     configure(32'h0000_1110, 32'h0010_F0A5, 32'd48, 32'h0);
     random_coefficients(1);
-    step("steps of -1, +8 and +40, three +8 steps and 24 +1 steps, seeded from an unwritten slot");
+    step("steps of -1, -6, +8 and +40, three +8 steps and 24 +1 steps, seeded from an unwritten slot");
     start_streams();
     send_command(retry_command(OP_READ, 16'h0200, 1, 1, 5));
     wait_position(0, 200 + 36 * 128);
@@ -1300,6 +1355,7 @@ module rrc_harness
     for (int g = 0; g < GROUPS; g++) begin
       for (int i = 0; i < LANES; i++) begin
         skew = (i == references[g]) ? 0 : test_random.range(-20, 20);
+        if (g == 1 && i == 1) skew = 13;
         place_steady(g, i, 100, 64, 25, skew);
       end
     end
@@ -1313,10 +1369,22 @@ module rrc_harness
     step("first read with zero seeds");
     start_streams();
     send_command(retry_command(OP_READ, 16'h0300, 1, 1, 0));
+
+    // With det_ready low no word is written, so the merge buffer stands still
+    // while the command is checked.
+    step("a CAPTURE misses once the next codeword of its slot has started");
+    wait_index(16'h030C);
+    ready_mode = 0;
+    core_cycles(6);
+    send_command(retry_command(OP_CAPTURE, 16'h0304, 1));
+    ready_mode = 1;
+    reg_read(12'h020, value_scratch);
+    reg_write(12'h020, 32'h2);
     wait_position(0, 100 + 25 * 64);
     settle("first read", 64);
 
-    step("reread seeded from slot 3, the groups starting at different times");
+    step("reread seeded from slot 3 with lane 1 as the reference of group 1, the groups starting at different times");
+    reg_write(12'h010, 32'h0000_4311);
     rewind(copy_to);
     send_command(retry_command(OP_READ, 16'h0304, 1, 1, 3));
     start_stream(0);
@@ -1334,6 +1402,7 @@ module rrc_harness
 
   task automatic test_backpressure();
     int references [GROUPS] = '{0, 0, 0, 0};
+    int marks [GROUPS];
     set_clocks(RX_100, RX_100, RX_100, RX_100);
     tape_period = 15.0;
     plain_tapes(8000, 100, 256, 6, references);
@@ -1375,6 +1444,14 @@ module rrc_harness
     core_cycles(600);
     burst_on = 0;
     if (burst_bubbles != 0) fail($sformatf("%0d cycles of det_ready high moved no word under random stalls", burst_bubbles));
+
+    step("a READ taken with det_ready low, its first words queued behind the held word");
+    ready_mode = 0;
+    core_cycles(4);
+    send_command(retry_command(OP_READ, 16'h0B00));
+    foreach (marks[g]) marks[g] = tapes[g].next_mark(references[g], tape_position[g] + 16);
+    foreach (marks[g]) wait_position(g, marks[g] + 40);
+    core_cycles(20);
     ready_mode = 1;
     wait_position(0, 7000);
     settle("back-pressure", 256);
