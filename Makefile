@@ -194,8 +194,8 @@ placed-rrc_group: $(BUILD)/rrc_group/detail_place.def FORCE
 		-D layout=$(BUILD)/rrc_group/detail_place --out $(BUILD)/signoff/rrc_group.placed
 
 # CI
-# The bench passes, so the mutants run in CI too.
-CI_CHECKS ?= lock,design,bench,mutants
+# The bench passes, so the mutants run in CI too, and coverage since RTL freeze.
+CI_CHECKS ?= lock,design,bench,mutants,coverage
 CI_STEPS = $(foreach level,$(LEVELS),checks-$(level)) detail_place-rrc_group placed-rrc_group \
 	equivalence $(foreach level,$(LEVELS),early-$(level)) check-floorplan-rrc_group
 
