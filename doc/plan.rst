@@ -503,3 +503,50 @@ placed DEF and fails on each of these misses:
   supply layer, an SRAM with fewer than two Metal5 straps of each net across
   it, or a partition with fewer than two TopMetal2 straps of each net across
   it.
+
+RTL freeze and outlines
+-----------------------
+
+The RTL is frozen at commit 057885f, the tracker's restart fix, and no file
+under ``rtl/`` has changed since. From here an RTL change needs a reason from a
+report, a review or a failing test, stated in its commit and in a run record.
+
+The outlines are those of the frozen RTL's layout runs (run record *Sign-off
+of the frozen RTL*), as ``flow/floorplan.tcl`` derives them. A level's core
+holds its standard cells, every flop counted at the size of its scan twin
+with the scan-enable tree added, and its SRAMs, at the level's utilization.
+The partition keeps the strip's width of 1644.00 um and its height is rounded
+up to whole rows. The top is four partitions and three 20.16 um channels wide,
+and its height holds its own core, the four partition footprints and the rx
+band of six rows. Both levels have margins of 7.68 um across and 7.56 um up
+and down.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - utilization
+     - cells (um2)
+     - SRAMs (um2)
+     - core (um)
+     - die (um)
+   * - ``rrc_group``
+     - 53%
+     - 487,684
+     - 301,300
+     - 1628.64 x 914.76
+     - 1644.00 x 929.88
+   * - ``rrc_top``
+     - 43%
+     - 451,840
+     - 699,387
+     - 6636.48 x 1349.46
+     - 6651.84 x 1364.58
+
+The partition is shorter than the 975.24 um of the first derivation above,
+because the debugged RTL synthesizes to fewer cells (19,995 against 22,400).
+The top is sized at 43% and not at its target of 50%. At 50% the die is
+1307.88 um high, and global routing failed: 1,754 nets must cross the 166 um
+between merge SRAM 2 and partition 2, where the router counts 1,261 tracks.
+The top's utilization target therefore stays open, and its outline is the one
+at 43%.

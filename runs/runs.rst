@@ -147,6 +147,34 @@ for the top.
      - 577,730 (cells only)
      - ``final_layout.rst``
 
+   * - partition 6, eco stage, frozen RTL
+     - finish, views
+     - +1.036 (sign-off)
+     - 0
+     - +0.115 (sign-off)
+     - 0
+     - 0
+     - 562,128 (cells only)
+     - ``frozen_signoff.rst``
+   * - top 10, routability-driven, eco stage, frozen RTL
+     - finish
+     - +0.243 (sign-off)
+     - 0
+     - +0.098 (sign-off)
+     - 0
+     - 0
+     - 565,231 (cells only)
+     - ``frozen_signoff.rst``
+   * - top trial, utilization 0.50
+     - global route
+     - not reached
+     - not reached
+     - not reached
+     - failed (GRT-0116)
+     - not run
+     - not taken
+     - ``frozen_signoff.rst``
+
 Top runs 1 to 6 give slack after the clock trees, since they stop at global
 route. Sign-off figures are in ``partition_to_gds.rst`` and
 ``top_global_route.rst``.

@@ -1,0 +1,33 @@
+name,figure,value
+rrc_group,bench_cycles,7759
+rrc_group,bench_samples_per_cycle,32
+rrc_group,bench_samples_per_ready_cycle,32
+rrc_group,cell_area_um2,562128
+rrc_group,core_area_um2,1.48981e+06
+rrc_group,die_area_um2,1.52872e+06
+rrc_group,excepted_endpoints,6112
+rrc_group,exceptions,8
+rrc_group,hold_slack_ns,0.114922
+rrc_group,max_delays_ns,5
+rrc_group,period_ns,8.68
+rrc_group,power_mw,41.4332
+rrc_group,setup_slack_ns,1.03637
+rrc_group,synth_cells,19995
+rrc_group,timed_endpoints,27372
+rrc_group,wire_length_um,2.22904e+06
+rrc_top,bench_cycles,7759
+rrc_top,bench_samples_per_cycle,32
+rrc_top,bench_samples_per_ready_cycle,32
+rrc_top,cell_area_um2,565231
+rrc_top,core_area_um2,8.95566e+06
+rrc_top,die_area_um2,9.07697e+06
+rrc_top,excepted_endpoints,8314
+rrc_top,exceptions,6
+rrc_top,hold_slack_ns,0.097729
+rrc_top,max_delays_ns,5
+rrc_top,period_ns,8.68
+rrc_top,power_mw,207.999
+rrc_top,setup_slack_ns,0.242615
+rrc_top,synth_cells,23277
+rrc_top,timed_endpoints,27532
+rrc_top,wire_length_um,4.69004e+06
