@@ -45,3 +45,8 @@ ir_drop_pct = 2.0
 [routing]
 top_layer = "Metal5"
 top_supply_layer = "TopMetal1"
+
+# Outline at 53% utilization, one row of rounding allowed
+[[goal]]
+figure = "die_area_um2"
+max = 1535000

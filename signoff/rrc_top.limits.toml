@@ -80,3 +80,8 @@ top_supply_layer = "TopMetal2"
 [[goal]]
 figure = "bench_samples_per_cycle"
 min = 32.0
+
+# Outline at 50% utilization with four partitions, a row of rounding each allowed
+[[goal]]
+figure = "die_area_um2"
+max = 8750000
