@@ -54,12 +54,23 @@ set_output_delay {*}$rx_edge -max $rx_budget [get_ports {scan_out[3]}]
 set_output_delay {*}$rx_edge -min 0.0 [get_ports {scan_out[3]}]
 
 # RESETS
-# The resets are asynchronous. Their assertion is bounded like a crossing, and the
-# release is timed by the reset synchronizers' own clocks.
+# The resets are asynchronous. In function mode their assertion is bounded like
+# a crossing, and the release is timed by the reset synchronizers' own clocks.
 set resets [get_ports {core_rst_n rx_rst_n}]
-set_max_delay 5.0 -ignore_clock_latency -from $resets
-# Hold has no meaning for an asynchronous input; see the bound above.
-set_false_path -hold -from $resets
+if {$scan_state} {
+    # Shift mode hands the resets straight to the flops, so the tester drives
+    # them as inputs of the shift clocks, with recovery and removal timed at
+    # the flops. The partition keeps what the top leaves at the pin, as for
+    # every other port.
+    set_input_delay {*}$core_edge -max $core_budget [get_ports core_rst_n]
+    set_input_delay {*}$core_edge -min 0.0 [get_ports core_rst_n]
+    set_input_delay {*}$rx_edge -max $rx_budget [get_ports rx_rst_n]
+    set_input_delay {*}$rx_edge -min 0.0 [get_ports rx_rst_n]
+} else {
+    set_max_delay 5.0 -ignore_clock_latency -from $resets
+    # Hold has no meaning for an asynchronous input; see the bound above.
+    set_false_path -hold -from $resets
+}
 
 # ELASTIC BUFFER CROSSINGS
 # The Gray write pointer, the start request and the status event levels cross to

@@ -79,13 +79,28 @@ for {set chain 0} {$chain < 20} {incr chain} {
 }
 
 # RESETS
-# The resets are asynchronous. Their assertion is bounded like a crossing, and
-# the release is timed by the reset synchronizers' own clocks, here and in each
-# partition.
+# The resets are asynchronous. In function mode their assertion is bounded like
+# a crossing, and the release is timed by the reset synchronizers' own clocks,
+# here and in each partition.
 set resets [get_ports {core_rst_n cfg_rst_n rx_rst_n*}]
-set_max_delay 5.0 -ignore_clock_latency -from $resets
-# Hold has no meaning for an asynchronous input; see the bound above.
-set_false_path -hold -from $resets
+if {$scan_state} {
+    # Shift mode hands the resets straight to the flops, so the tester drives
+    # them as inputs of the shift clocks, with its share of the period, and
+    # recovery and removal are timed at the flops. The partitions take the rest
+    # at their pins.
+    set_input_delay {*}$core_edge -max $reset_budget [get_ports core_rst_n]
+    set_input_delay {*}$core_edge -min 0.0 [get_ports core_rst_n]
+    set_input_delay {*}$cfg_edge -max $reset_budget [get_ports cfg_rst_n]
+    set_input_delay {*}$cfg_edge -min 0.0 [get_ports cfg_rst_n]
+    foreach group {0 1 2 3} {
+        set_input_delay {*}[lindex $rx_edges $group] -max $reset_budget [get_ports rx_rst_n$group]
+        set_input_delay {*}[lindex $rx_edges $group] -min 0.0 [get_ports rx_rst_n$group]
+    }
+} else {
+    set_max_delay 5.0 -ignore_clock_latency -from $resets
+    # Hold has no meaning for an asynchronous input; see the bound above.
+    set_false_path -hold -from $resets
+}
 
 # CORE RESET STATE
 # The register file sees the core reset through its own synchronizer, since the

@@ -7,6 +7,7 @@ set rx_period 40.0
 set detector_budget 16.0
 set retry_budget 16.0
 set axi_budget 16.0
+set reset_budget 16.0
 
 # Shift mode bypasses the reset synchronizers and shifts through the scan muxes.
 set scan_state 1
