@@ -204,22 +204,19 @@ if {$level eq "rrc_group"} {
         expr {($x1 + $x2) / 2}
     }]
 
-    # Merge SRAMs under their partitions, history SRAMs at the centre
+    # Merge SRAMs at the west side of their partitions, history SRAMs between 1 and 2
     set merge_srams [merge_srams_by_group [instances_of $merge_master] $partitions]
-    set shifts {0 -1 1 0}
     set merge_boxes {}
-    foreach sram $merge_srams centre $centres shift $shifts group {0 1 2 3} {
+    foreach sram $merge_srams partition $partitions group {0 1 2 3} {
         set box [box_um [$sram getBBox]]
         lappend merge_boxes $box
-        set offset [expr {([lindex $box 0] + [lindex $box 2]) / 2 - $centre}]
+        set inset [expr {[lindex $box 0] - [lindex [box_um [$partition getBBox]] 0]}]
         expect {[$sram getOrient] eq "MX"} "merge SRAM $group is [$sram getOrient], not MX with its pins facing north"
         expect {[near [lindex $box 1] $core_bottom 0.5]} "merge SRAM $group is not on the south core edge"
-        if {$shift == 0} {
-            expect {[near $offset 0 $site_width]} "merge SRAM $group is $offset um off the centre of its partition"
-        } else {
-            expect {$offset * $shift >= $merge_shift_min && $offset * $shift <= $merge_shift_max} \
-                "merge SRAM $group is $offset um off its partition, not $merge_shift_min to $merge_shift_max um outward"
-        }
+        set most [expr {$group == 2 ? $merge_inset + $merge_shift_max : $merge_inset}]
+        expect {$inset >= $merge_inset - $site_width && $inset <= $most + $site_width} \
+            [format "merge SRAM %d stands %.2f um east of its partition's west edge, not %.1f to %.1f um" \
+                $group $inset $merge_inset $most]
     }
     set history_srams [instances_of $history_master]
     set history_boxes [lsort -real -index 0 [lmap sram $history_srams {box_um [$sram getBBox]}]]
@@ -227,12 +224,13 @@ if {$level eq "rrc_group"} {
         set box [box_um [$sram getBBox]]
         expect {[$sram getOrient] eq "MX"} "[$sram getName] is [$sram getOrient], not MX with its pins facing north"
         expect {[near [lindex $box 1] $core_bottom 0.5]} "[$sram getName] is not on the south core edge"
-        expect {[lindex $box 0] >= [lindex $merge_boxes 1 2] + $macro_halo &&
-                [lindex $box 2] <= [lindex $merge_boxes 2 0] - $macro_halo} \
-            "[$sram getName] is not between merge SRAMs 1 and 2 with room for the halos"
     }
-    set pair_centre [expr {([lindex $history_boxes 0 0] + [lindex $history_boxes end 2]) / 2}]
-    expect {[near $pair_centre $centre_x [expr {2 * $site_width}]]} "the history SRAMs are not at the centre"
+    set edges [concat [list [lindex $merge_boxes 1 2]] [join [lmap box $history_boxes {list [lindex $box 0] [lindex $box 2]}]] \
+        [list [lindex $merge_boxes 2 0]]]
+    foreach {right left} $edges {
+        expect {$left - $right >= $sram_spacing - 0.01} \
+            [format "the history SRAMs leave %.1f um beside them, less than %.1f um" [expr {$left - $right}] $sram_spacing]
+    }
 
     # Register file at the west end
     set strays 0
@@ -242,14 +240,15 @@ if {$level eq "rrc_group"} {
             if {[string match $pattern [string map {\\ {}} [$inst getName]]]} {
                 incr members
                 lassign [box_um [$inst getBBox]] x1 - x2
-                if {($x1 + $x2) / 2 > [lindex $merge_boxes 0 0]} {
+                if {($x1 + $x2) / 2 > $core_left + $west_width} {
                     incr strays
                 }
                 break
             }
         }
     }
-    expect {$members > 0 && $strays == 0} "$strays of $members register file cells lie east of merge SRAM 0"
+    expect {$members > 0 && $strays == 0} \
+        [format "%d of %d register file cells lie more than %.0f um from the west core edge" $strays $members $west_width]
 
     # Strip
     set aspect [expr {$die_width / $die_height}]

@@ -142,41 +142,143 @@ if {$level eq "rrc_group"} {
     }
 
     # MERGE AND HISTORY SRAMS
-    # All on the south edge with their pins facing north. Merge SRAMs 1 and 2
-    # move outward, and the two history SRAMs share the gap between them with
-    # the same spacing on each side.
-    set merge_srams [instances_of $merge_master]
+    # Every merge SRAM sits at the west side of its partition's column, under
+    # the partition's eq pins, with its pins facing north. The east side of the
+    # column is left to the group's skew tracker, under the mark and skew pins.
+    # The history SRAMs follow merge SRAM 1, at the middle of the strip, and
+    # merge SRAM 2 moves east as far as they need.
+    set merge_srams [merge_srams_by_group [instances_of $merge_master] $partitions]
     set history_srams [instances_of $history_master]
     set merge_width [um [[[lindex $merge_srams 0] getMaster] getWidth]]
+    set merge_height [um [[[lindex $merge_srams 0] getMaster] getHeight]]
     set history_width [um [[[lindex $history_srams 0] getMaster] getWidth]]
-    set shifts [list 0.0 [expr {-$merge_shift}] $merge_shift 0.0]
     set merge_x {}
-    foreach sram [merge_srams_by_group $merge_srams $partitions] centre $partition_centres shift $shifts {
-        set x [snap [expr {$centre + $shift - $merge_width / 2}] $site_width]
+    foreach sram $merge_srams partition $partitions index {0 1 2 3} {
+        set x [snap [expr {[um [[$partition getBBox] xMin]] + $merge_inset}] $site_width]
+        if {$index == 2} {
+            set x [expr {max($x, $history_end + $sram_spacing)}]
+        }
         place_macro_at $sram $x $core_bottom MX
         lappend merge_x $x
+        if {$index == 1} {
+            set history_x [snap [expr {$x + $merge_width + $sram_spacing}] $site_width]
+            foreach history $history_srams {
+                place_macro_at $history $history_x $core_bottom MX
+                set history_end [expr {$history_x + $history_width}]
+                set history_x [snap [expr {$history_end + $sram_spacing}] $site_width]
+            }
+        }
     }
-    set gap_left [expr {[lindex $merge_x 1] + $merge_width}]
-    set gap [expr {[lindex $merge_x 2] - $gap_left}]
-    set spacing [expr {($gap - 2 * $history_width) / 3}]
-    puts [format "centre gap %.1f um, %.1f um beside each history SRAM" $gap $spacing]
-    if {$spacing < $sram_spacing} {
-        error "the history SRAMs leave $spacing um beside them, less than $sram_spacing"
-    }
-    place_macro_at [lindex $history_srams 0] [snap [expr {$gap_left + $spacing}] $site_width] $core_bottom MX
-    place_macro_at [lindex $history_srams 1] \
-        [snap [expr {$gap_left + 2 * $spacing + $history_width}] $site_width] $core_bottom MX
+    set gaps [lmap left [lrange $merge_x 0 end-1] right [lrange $merge_x 1 end] {expr {$right - $left - $merge_width}}]
+    puts "merge SRAMs at [lmap x $merge_x {format %.2f $x}], gaps [lmap gap $gaps {format %.1f $gap}] um"
 
     # ROWS AND KEEP-OUTS
     # The channels between partitions are narrower than a row piece may be, so they hold no cells.
     cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $side_strip_min
 
+    # SKEW TRACKER GROUPS
+    # A group's cells are its registers and the logic that feeds them and no
+    # other group. Each group is held east of its merge SRAM, under its own
+    # partition's mark and skew pins, so that only the history traffic runs
+    # along the strip.
+    proc feeders_of {registers} {
+        set feeders [dict create]
+        set frontier $registers
+        while {[llength $frontier]} {
+            set next {}
+            foreach inst $frontier {
+                foreach iterm [$inst getITerms] {
+                    if {![$iterm isInputSignal]} continue
+                    set net [$iterm getNet]
+                    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+                    set driver [$net getFirstOutput]
+                    if {$driver eq "NULL"} continue
+                    set cell [$driver getInst]
+                    if {[dict exists $feeders $cell]} continue
+                    set master [$cell getMaster]
+                    if {[$master isBlock] || [$master isSequential] || [$cell findITerm CLK] ne "NULL"} continue
+                    dict set feeders $cell 1
+                    lappend next $cell
+                }
+            }
+            set frontier $next
+        }
+        dict keys $feeders
+    }
+
+    set registers_of [dict create]
+    set claims [dict create]
+    foreach index {0 1 2 3} {
+        set registers {}
+        foreach inst [$block getInsts] {
+            if {[string match "u_skew_tracker.g_group\\\[$index\\\].*" [string map {\\ {}} [$inst getName]]]} {
+                lappend registers $inst
+            }
+        }
+        foreach cell $registers {
+            dict lappend claims $cell $index
+            dict set registers_of $cell $index
+        }
+        foreach cell [feeders_of $registers] {
+            dict lappend claims $cell $index
+        }
+    }
+    # A feeder claimed by two groups, or driving a cell that no group claims,
+    # stays free.
+    set group_cells {{} {} {} {}}
+    dict for {cell owners} $claims {
+        if {[llength [lsort -unique $owners]] != 1} continue
+        set own 1
+        foreach iterm [$cell getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            foreach load [[$iterm getNet] getITerms] {
+                if {![$load isInputSignal]} continue
+                set other [$load getInst]
+                if {![dict exists $claims $other] || [dict get $claims $other] ne $owners} {
+                    set own 0
+                }
+            }
+        }
+        set index [lindex $owners 0]
+        if {$own || [dict exists $registers_of $cell]} {
+            lset group_cells $index [concat [lindex $group_cells $index] [list $cell]]
+        }
+    }
+
+    set region_top [expr {$partition_y - $macro_halo}]
+    set history_top [expr {$core_bottom + [um [[[lindex $history_srams 0] getMaster] getHeight]] + $macro_halo}]
+    foreach index {0 1 2 3} {
+        set cells [lindex $group_cells $index]
+        set area 0.0
+        foreach cell $cells {
+            set master [$cell getMaster]
+            if {[dict exists $scan_twins [$master getName]]} {
+                set master [$db findMaster [dict get $scan_twins [$master getName]]]
+            }
+            set area [expr {$area + [master_area $master]}]
+        }
+        set bottom [expr {$index == 1 ? $history_top : $core_bottom}]
+        set left [expr {[lindex $merge_x $index] + $merge_width + $macro_halo}]
+        set gap_right [expr {$index < 3 ? [lindex $merge_x [expr {$index + 1}]] - $macro_halo : $core_right}]
+        set right [expr {min($gap_right, $left + $area / $tracker_density / ($region_top - $bottom))}]
+        set right [snap $right $site_width]
+        set region [odb::dbRegion_create $block tracker_$index]
+        $region setRegionType INCLUSIVE
+        odb::dbBox_create $region [dbu $left] [dbu $bottom] [dbu $right] [dbu $region_top]
+        foreach cell $cells {
+            $region addInst $cell
+        }
+        puts [format "tracker group %d: %d cells, %.0f um2, held from %.1f to %.1f um" \
+            $index [llength $cells] $area $left $right]
+    }
+
     # REGISTER FILE
-    # The AXI side stays at the west end, between the west edge and merge SRAM 0, next to its pins.
+    # The AXI side stays at the west end above merge SRAM 0, next to its pins.
+    set west_bottom [expr {$core_bottom + $merge_height + $macro_halo}]
     set region [odb::dbRegion_create $block west_end]
     $region setRegionType INCLUSIVE
-    odb::dbBox_create $region [dbu $core_left] [dbu $core_bottom] \
-        [dbu [expr {[lindex $merge_x 0] - $macro_halo}]] [dbu [expr {$partition_y - $macro_halo}]]
+    odb::dbBox_create $region [dbu $core_left] [dbu $west_bottom] \
+        [dbu [expr {$core_left + $west_width}]] [dbu $region_top]
     set members 0
     foreach inst [$block getInsts] {
         foreach pattern $west_cells {
@@ -293,7 +395,7 @@ if {$level eq "rrc_group"} {
     # West edge: the register interface and its clock, centred on the band.
     set west [ports_matching $west_ports]
     set pitch [expr {$pin_tracks * 0.42}]
-    set band_centre [expr {($core_bottom + $partition_y) / 2}]
+    set band_centre [expr {($west_bottom + $region_top) / 2}]
     set y [expr {$band_centre - [row_width [llength $west] $pitch] / 2}]
     foreach name $west {
         place_pin -pin_name $name -layer $west_layer -location [list 0 $y] -force_to_die_boundary

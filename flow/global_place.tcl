@@ -34,4 +34,12 @@ if {$routability_driven} {
 }
 global_placement {*}$options
 
+# The tracker groups' regions only guide this placement. The repairs that
+# follow add buffers to their nets, which must be free to stand beside them.
+foreach region [$block getRegions] {
+    if {[string match tracker_* [$region getName]]} {
+        odb::dbRegion_destroy $region
+    }
+}
+
 save_stage global_place

@@ -3,7 +3,7 @@ set sram_masters {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bis
 set block_masters {rrc_group}
 
 # FLOORPLAN
-set utilization 0.43            ;# 0.50 left the band 340 um high, too few tracks to route it
+set utilization 0.50
 set utilization_band {0.02 0.03}  ;# below and above, for the repair after placement
 set core_margin 7.5
 set partition_channel 20.16
@@ -11,13 +11,14 @@ set partition_channel_max 30.0
 set rx_band_rows 6              ;# the 10 um halo and three rows for the rx buffers, north of the partitions
 set merge_master RM_IHPSG13_1P_512x64_c2_bm_bist
 set history_master RM_IHPSG13_1P_256x32_c2_bm_bist
-set merge_shift 60.48           ;# merge SRAMs 1 and 2, outward
+set merge_inset 40.0            ;# from the partition's west edge
 set sram_spacing 20.0           ;# least gap between SRAMs on the south edge
-set merge_shift_min 40.0
-set merge_shift_max 90.0
+set merge_shift_max 90.0         ;# merge SRAM 2, east of its inset, for the history SRAMs
 set macro_halo 10.0
 set side_strip_min 40.0
 set west_cells {u_axi_regs.* u_cfg_reset.*}
+set west_width 300.0
+set tracker_density 0.55       ;# of a tracker group in its region
 set strip_aspect 5.0
 set strip_aspect_tolerance 0.25
 
@@ -36,7 +37,7 @@ set west_ports {axi_* cfg_clk cfg_rst_n {scan_in\[19\]} {scan_out\[19\]}}
 set supply_pin_layer TopMetal2
 set topmetal1_width 2.2
 set topmetal1_spacing 2.0
-set topmetal1_per_partition 44  ;# strap pairs per partition pitch
+set topmetal1_per_partition 22  ;# strap pairs per partition pitch
 set topmetal2_width 4.0
 set topmetal2_pitch 75.6
 set topmetal2_offset 13.6
