@@ -197,11 +197,43 @@ flat_check = rm -rf $(CHECKS_DIR)/$(1) && mkdir -p $(CHECKS_DIR)/$(1) && \
 clock-tree: FORCE
 	@$(call flat_check,clock_tree,tests/clock_tree/clock_tree.tcl,func)
 
-gray-buses: FORCE
-	@$(call flat_check,gray_buses,tests/gray_buses/gray_buses.tcl,func)
-
 flat-timing: FORCE
 	@$(call flat_check,flat_timing,tests/flat_timing/flat_timing.tcl,func shift)
+
+# GRAY BUSES
+# Each corner is timed on sign-off's netlist and extraction of both levels at
+# that corner, and a corner that lacks them fails. The record under runs/ is
+# written only from a run without a fault.
+GRAY_DIR    = $(CHECKS_DIR)/gray_buses
+GRAY_RECORD = runs/gray_buses.rst
+gray_inputs = $(foreach level,$(LAYOUT_LEVELS),$(if $(and $(call signoff_spef,$(level),$(1)),$(wildcard $(BUILD)/signoff/$(level)/layout/final.v)),,$(level)))
+
+.PHONY: gray-buses-record
+
+gray-buses: FORCE
+	@rm -rf $(GRAY_DIR) && mkdir -p $(GRAY_DIR)
+	@passed=0; failed=0; \
+	$(foreach corner,$(FLAT_CORNERS),\
+	  log=$(GRAY_DIR)/func_$(corner).log; \
+	  if [ -n "$(strip $(call gray_inputs,$(corner)))" ]; then \
+	    echo "FAIL: no sign-off netlist and $(corner) extraction for $(strip $(call gray_inputs,$(corner)))"; \
+	    failed=$$((failed + 1)); \
+	  else \
+	    $(call flat_env,gray_buses,func,$(corner)) $(call check_router,tests/gray_buses/gray_buses.tcl,$$log); \
+	    grep -E '^(fault|spef): |  (pass|FAIL)$$' $$log; \
+	    $(call tally,$$log,: [0-9]+ passed, [0-9]+ failed$$); \
+	  fi;) \
+	if ! python3 tests/gray_buses/report.py $(foreach corner,$(FLAT_CORNERS),--log $(corner)=$(GRAY_DIR)/func_$(corner).log) \
+	  --signoff $(BUILD)/signoff/rrc_group --layout $(BUILD)/rrc_group/final.def --out $(GRAY_DIR)/gray_buses.rst; then \
+	  echo "FAIL: no Gray bus report"; failed=$$((failed + 1)); fi; \
+	echo "gray_buses: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0 -a $$passed -gt 0
+
+gray-buses-record: FORCE
+	@if [ -n "$(FAULT)" ]; then echo "FAIL: the record is never written from a planted fault"; exit 1; fi
+	@$(MAKE) --no-print-directory gray-buses; status=$$?; \
+	if [ -f $(GRAY_DIR)/gray_buses.rst ]; then cp $(GRAY_DIR)/gray_buses.rst $(GRAY_RECORD) && echo "wrote $(GRAY_RECORD)"; fi; \
+	exit $$status
 
 # UTILIZATION AND CHANNELS
 utilization: FORCE
@@ -209,11 +241,14 @@ utilization: FORCE
 	@passed=0; failed=0; \
 	$(foreach level,$(LAYOUT_LEVELS),\
 	  log=$(CHECKS_DIR)/utilization/$(level).log; \
-	  echo "$(level): $(BUILD)/$(level)/$(call check_stage,$(level)).odb"; \
-	  LEVEL=$(level) DATABASE=$(BUILD)/$(level)/$(call check_stage,$(level)).odb FAULT_SCRIPT=$(call check_fault,utilization) \
+	  echo "$(level): $(BUILD)/$(level)/detail_place.odb"; \
+	  LEVEL=$(level) DATABASE=$(BUILD)/$(level)/detail_place.odb FAULT_SCRIPT=$(call check_fault,utilization) \
 	  $(call check_router,tests/utilization/utilization.tcl,$$log); \
 	  grep -E '^fault:|^$(level): |  (pass|FAIL)$$' $$log; \
-	  $(call tally,$$log,: [0-9]+ passed, [0-9]+ failed$$);) \
+	  $(call tally,$$log,: [0-9]+ passed, [0-9]+ failed$$); \
+	  if test -f $(BUILD)/$(level)/$(call check_stage,$(level)).odb; then \
+	    LEVEL=$(level) DATABASE=$(BUILD)/$(level)/$(call check_stage,$(level)).odb REPORT_ONLY=1 \
+	    $(call check_router,tests/utilization/utilization.tcl,$$log.reported) && grep 'not judged' $$log.reported; fi;) \
 	echo "utilization: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0 -a $$passed -gt 0
 
@@ -231,3 +266,4 @@ own-checks: FORCE
 	done; \
 	echo "own checks: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+

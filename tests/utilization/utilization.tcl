@@ -56,7 +56,15 @@ set own_core [expr {[area_um2 $core] - $partition_area}]
 set utilization [expr {($cell_area + $sram_area) / $own_core}]
 set target [dict get $targets $level]
 puts [format "%s: cells %.0f um2, SRAMs %.0f um2, own core %.0f um2" $level $cell_area $sram_area $own_core]
-judge "$level utilization" [format "%.1f%%" [expr {100 * $utilization}]] \
+# The figure is judged on the detailed placement, scan flops in, as the design
+# plan defines it. A later stage's figure is only reported beside it.
+set stage [file rootname [file tail $::env(DATABASE)]]
+if {[info exists ::env(REPORT_ONLY)] && $::env(REPORT_ONLY)} {
+    puts [format "%-40s %10s  (reported, not judged)" "$level utilization at $stage" \
+        [format "%.1f%%" [expr {100 * $utilization}]]]
+    exit 0
+}
+judge "$level utilization at $stage" [format "%.1f%%" [expr {100 * $utilization}]] \
     [format "%.0f%% to %.0f%%" [expr {100 * ($target - $below)}] [expr {100 * ($target + $above)}]] \
     [expr {$utilization >= $target - $below - 1e-9 && $utilization <= $target + $above + 1e-9}]
 
