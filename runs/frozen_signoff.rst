@@ -53,8 +53,8 @@ Fixes
 * The H-tree and clock delay buffers no longer share their names with their
   nets, which had stopped the structure check.
 * The partition's RTL check could not pair the deskew's per-lane arrays, which
-  the netlist names per element and the RTL per flattened bit. eqcheck proves
-  the final netlist equal to the RTL (``make equivalence-final``), so
+  the netlist names per element and the RTL per flattened bit. The equivalence
+  checker proves the final netlist equal to the RTL (``make equivalence-final``), so
   ``u_deskew`` is listed as retimed.
 * The top lists as unread the two low AXI address bits of each channel and
   bits [20:19] of a retry command, which the interface sets to 0.
