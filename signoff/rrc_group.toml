@@ -89,10 +89,13 @@ names = ["cfg_wr_data"]
 reason = "one register bus serves every partition register; with EQ_TAPS = 2 the fields of taps 2 and 3 and the unused bits between fields are ignored, as the COEF register specifies"
 
 # The deskew's per-lane arrays (written, fill_count, alloc_count, pend_pos) are
-# named by element in the netlist and by flattened bit in the RTL, so the RTL
-# check pairs none of them and cannot decide the registers and SRAM controls that
-# they feed. The equivalence proof of the final netlist against the RTL
-# (make equivalence EQ_STAGE=final) covers them.
+# not retimed: synthesis names them by element and the RTL check by flattened
+# bit, so it pairs none of them. Synthesis can name them by bit, but only for
+# the whole design, which renames about 1,175 register bits at both levels,
+# among them the synchronizer stages and the crossing registers that the
+# constraints, the layout and the crossing entries name. The equivalence proof
+# of the final netlist against the RTL (make equivalence-final, run by make
+# signoff) covers them.
 [[retimed]]
 registers = ["u_deskew.*"]
-reason = "unpacked arrays named per element in the netlist; the final netlist is proved equal to the RTL by the project's equivalence run"
+reason = "not retimed: unpacked arrays named per element by synthesis and per flattened bit by the RTL check; the final netlist is proved equal to the RTL by the project's equivalence run"
