@@ -44,6 +44,34 @@ foreach partition $partitions {
 set_propagated_clock [all_clocks]
 puts "parasitics: rrc_top $::env(TOP_PARASITICS), rrc_group $::env(PARTITION_PARASITICS)"
 
+# CORE OUTPUT REFERENCE
+# The top's output budgets count from the register nearest the mean core_clk
+# arrival at the top's own registers, which its sign-off measures with the
+# partitions as blocks. In the flat design the partitions' registers would
+# move that reference, so the core_clk outputs are timed again from the top
+# register nearest the mean of the top's registers alone.
+set arrivals {}
+foreach pin [sta::all_registers -clock_pins] {
+    if {[string match u_group* [get_full_name $pin]]} continue
+    set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {[dict exists $arrival core_clk]} {
+        lappend arrivals [list $pin [lindex [dict values [dict get $arrival core_clk]] 0]]
+    }
+}
+if {![llength $arrivals]} {
+    error "no top register reached by core_clk"
+}
+set mean [expr {[tcl::mathop::+ {*}[lmap item $arrivals {lindex $item 1}]] / [llength $arrivals]}]
+set reference [lindex [lsort -real -index 0 [lmap item $arrivals {
+    list [expr {abs([lindex $item 1] - $mean)}] [lindex $item 0]
+}]] 0 1]
+puts "core_clk outputs counted from [get_full_name $reference]"
+foreach {ports budget} [list [get_ports -filter "direction == output" det_*] $detector_budget \
+    [get_ports retry_ready] $retry_budget] {
+    set_output_delay -clock core_clk -reference_pin $reference -max $budget $ports
+    set_output_delay -clock core_clk -reference_pin $reference -min 0.0 $ports
+}
+
 if {[info exists ::env(FAULT_SCRIPT)] && $::env(FAULT_SCRIPT) ne ""} {
     puts "fault: $::env(FAULT_SCRIPT)"
     source $::env(FAULT_SCRIPT)
