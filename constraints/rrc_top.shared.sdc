@@ -104,8 +104,11 @@ if {$scan_state} {
 
 # CORE RESET STATE
 # The register file sees the core reset through its own synchronizer, since the
-# core reset releases asynchronously in scan mode. It is bounded like a crossing.
-set core_alive [get_pins {u_axi_regs.u_core_alive.stage_q[0]*/D}]
-set_max_delay 5.0 -ignore_clock_latency -to $core_alive
-# Hold on a synchronizer input is not a timing relation; see the bound above.
-set_false_path -hold -to $core_alive
+# core reset releases asynchronously in function mode. It is bounded like a
+# crossing there. In shift mode the reset is a tester input, timed as above.
+if {!$scan_state} {
+    set core_alive [get_pins {u_axi_regs.u_core_alive.stage_q[0]*/D}]
+    set_max_delay 5.0 -ignore_clock_latency -to $core_alive
+    # Hold on a synchronizer input is not a timing relation; see the bound above.
+    set_false_path -hold -to $core_alive
+}
