@@ -2,19 +2,19 @@ name,figure,value
 rrc_group,bench_cycles,7759
 rrc_group,bench_samples_per_cycle,32
 rrc_group,bench_samples_per_ready_cycle,32
-rrc_group,cell_area_um2,562128
+rrc_group,cell_area_um2,561092
 rrc_group,core_area_um2,1.48981e+06
 rrc_group,die_area_um2,1.52872e+06
-rrc_group,excepted_endpoints,6112
+rrc_group,excepted_endpoints,316
 rrc_group,exceptions,8
-rrc_group,hold_slack_ns,0.114922
+rrc_group,hold_slack_ns,0.105506
 rrc_group,max_delays_ns,5
 rrc_group,period_ns,8.68
-rrc_group,power_mw,41.4332
-rrc_group,setup_slack_ns,1.03637
+rrc_group,power_mw,41.4178
+rrc_group,setup_slack_ns,1.0044
 rrc_group,synth_cells,19995
 rrc_group,timed_endpoints,27372
-rrc_group,wire_length_um,2.22904e+06
+rrc_group,wire_length_um,2.23023e+06
 rrc_top,bench_cycles,7759
 rrc_top,bench_samples_per_cycle,32
 rrc_top,bench_samples_per_ready_cycle,32
