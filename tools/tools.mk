@@ -82,3 +82,14 @@ liberty_models = $(YOSYS) -q -p 'read_liberty -ignore_miss_func $(1); write_veri
 
 # A Tcl script of OpenROAD commands in the router: $(call check_router,SCRIPT,LOG)
 check_router = $(PNR) -no_init -threads $(CHECK_THREADS) -exit $(1) < /dev/null > $(2) 2>&1
+
+# HAND-OFF VIEWS
+# OpenSTA resolves and times the hand-off constraints. The router's timer puts
+# the mean clock arrival at another register than sign-off's engine does, which
+# moves the port slack by about 0.1 ps against the source constraints.
+STA = sta
+VIEW_THREADS = 2
+
+# $(call run_sta,SCRIPT,LOG) and, for OpenROAD commands on standard input, $(call run_view_router,LOG)
+run_sta = $(STA) -no_init -no_splash -threads $(VIEW_THREADS) -exit $(1) < /dev/null > $(2) 2>&1
+run_view_router = $(PNR) -no_init -threads $(VIEW_THREADS) -exit /dev/stdin > $(1) 2>&1
