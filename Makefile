@@ -213,62 +213,147 @@ ci: FORCE
 # VIEWS
 # Hand-off views of a level from its final layout and its sign-off run: GDS,
 # abstract LEF, a Liberty model for each corner, the netlist and parasitics that
-# sign-off extracted, and the constraints. Each model is written in a session
-# with one corner loaded, since a session with several gives every model the
-# slow corner's clock-to-output. The models are timed without the input drivers,
-# which the level above already counts at its own pins.
+# sign-off extracted, and the constraints of each mode and corner. VIEW_ROOT
+# moves them out of the build (make views-rrc_group VIEW_ROOT=build/spare); the
+# partition's views that the top is laid out around stay in place.
 FINAL_STAGE ?= final
+VIEW_ROOT   ?= $(BUILD)
+VIEW_MODES   = func shift
 CELL_CORNER_slow = slow_1p08V_125C
 CELL_CORNER_typ  = typ_1p20V_25C
 CELL_CORNER_fast = fast_1p32V_m40C
 SRAM_CORNER_slow = slow_1p08V_125C
 SRAM_CORNER_typ  = typ_1p20V_25C
 SRAM_CORNER_fast = fast_1p32V_m55C
-BLOCK_LEFS_rrc_top = $(BUILD)/rrc_group/views/rrc_group.lef
-BLOCK_LIBS_rrc_top = $(BUILD)/rrc_group/views/rrc_group.$(1).lib
+BLOCK_LEFS_rrc_top = $(VIEWS)/rrc_group.lef
+BLOCK_LIBS_rrc_top = $(VIEWS)/rrc_group.$(1).lib
 
-corner_libs = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$(CELL_CORNER_$(2)).lib \
+view_dir  = $(VIEW_ROOT)/$(1)/views
+view_work = $(VIEW_ROOT)/$(1)/views_work
+
+# Sign-off times with the platform's cell Liberty, an earlier revision than the
+# kit's with other pin capacitances, so the views take the same.
+corner_libs = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(CELL_CORNER_$(2)).lib \
 	$(foreach macro,$(MACROS_$(1)),$(SRAM_DIR)/lib/$(macro)_$(SRAM_CORNER_$(2)).lib) $(call BLOCK_LIBS_$(1),$(2))
 level_lefs  = $(TECH_LEF) $(CELL_LEF) $(call macro_lefs,$(1)) $(BLOCK_LEFS_$(1))
 
+view_files = $(foreach view,gds lef v $(foreach corner,$(VIEW_CORNERS),$(corner).lib $(corner).spef \
+	$(foreach mode,$(VIEW_MODES),$(mode).$(corner).sdc)),$(call view_dir,$(1))/$(1).$(view))
+
+# $(call view_env,LEVEL,CORNER): the handed-off netlist with sign-off's parasitics at one corner
+view_env = LEVEL=$(1) VIEW_CORNER=$(2) VIEW_LIBS="$(call corner_libs,$(1),$(2))" \
+	VIEW_NETLIST=$(call view_dir,$(1))/$(1).v VIEW_SPEF=$(call view_dir,$(1))/$(1).$(2).spef
+
 views: $(foreach level,$(LEVELS),views-$(level))
 
+# VIEW CHECKS
+# Every Liberty model must read in a plain STA, and every handed-off SDC must
+# read there without the sign-off helper and give the figures of its source on
+# the same netlist and parasitics.
+# $(call count_view_items,LOG,CLOSING LINE PATTERN)
+count_view_items = grep -E '  (pass|FAIL)$$' $(1); \
+	passed=$$((passed + $$(grep -c '  pass$$' $(1)))); failed=$$((failed + $$(grep -c '  FAIL$$' $(1)))); \
+	if ! grep -Eq '$(2)' $(1); then echo "FAIL: $(1) ends before its result"; failed=$$((failed + 1)); fi
+
+# The netlist and parasitics come from the sign-off run and the rest from the
+# layout, so the layout must be the one that sign-off exported.
+# $(call check_view_layout,LEVEL)
+check_view_layout = if cmp -s $(BUILD)/$(1)/$(FINAL_STAGE).def $(BUILD)/signoff/$(1)/layout/final.def; then \
+	  echo "$(1) layout is the one that sign-off judged  pass"; passed=$$((passed + 1)); \
+	else echo "$(1) layout differs from the one that sign-off judged  FAIL"; failed=$$((failed + 1)); fi;
+
+# $(call check_view_liberty,LEVEL,CORNER)
+check_view_liberty = echo 'read_liberty $(call view_dir,$(1))/$(1).$(2).lib' > $(call view_work,$(1))/liberty.$(2).tcl; \
+	if $(call run_sta,$(call view_work,$(1))/liberty.$(2).tcl,$(call view_work,$(1))/liberty.$(2).log); then \
+	  echo "$(1) $(2) Liberty model reads  pass"; passed=$$((passed + 1)); \
+	else echo "$(1) $(2) Liberty model does not read ($(call view_work,$(1))/liberty.$(2).log)  FAIL"; failed=$$((failed + 1)); fi;
+
+# $(call check_view_sdc,LEVEL,MODE,CORNER)
+check_view_sdc = rm -f $(call view_work,$(1))/$(2).$(3).*.txt; \
+	$(call view_env,$(1),$(3)) SDC_KIND=source TIMING_SDC=constraints/$(1).$(2).sdc \
+		TIMING_OUT=$(call view_work,$(1))/$(2).$(3).source.txt \
+		$(call run_sta,flow/handoff_timing.tcl,$(call view_work,$(1))/$(2).$(3).source.log); \
+	$(call view_env,$(1),$(3)) SDC_KIND=handoff TIMING_SDC=$(call view_dir,$(1))/$(1).$(2).$(3).sdc \
+		TIMING_OUT=$(call view_work,$(1))/$(2).$(3).handoff.txt TIMING_LABEL="$(1) $(2) $(3)" \
+		COMPARE_WITH=$(call view_work,$(1))/$(2).$(3).source.txt \
+		$(call run_sta,flow/handoff_timing.tcl,$(call view_work,$(1))/$(2).$(3).handoff.log); \
+	$(call count_view_items,$(call view_work,$(1))/$(2).$(3).handoff.log,^compared );
+
 define level_views
-views-$(1): $(foreach view,gds lef v $(foreach corner,$(VIEW_CORNERS),$(corner).lib),$(BUILD)/$(1)/views/$(1).$(view)) FORCE
-	cp constraints/$(1).func.sdc constraints/$(1).shift.sdc constraints/$(1).shared.sdc $(BUILD)/$(1)/views/
-	cp $(BUILD)/signoff/$(1)/parasitics/*.spef $(BUILD)/$(1)/views/
+views-$(1): $(call view_files,$(1)) FORCE
+	@mkdir -p $(call view_work,$(1)); passed=0; failed=0; \
+	$$(call check_view_layout,$(1)) \
+	$$(foreach corner,$$(VIEW_CORNERS),$$(call check_view_liberty,$(1),$$(corner))) \
+	$$(foreach mode,$$(VIEW_MODES),$$(foreach corner,$$(VIEW_CORNERS),$$(call check_view_sdc,$(1),$$(mode),$$(corner)))) \
+	echo "views $(1): $$$$passed passed, $$$$failed failed"; \
+	test $$$$failed -eq 0 -a $$$$passed -gt 0
 
-$(BUILD)/$(1)/views/$(1).gds: $(BUILD)/$(1)/$(FINAL_STAGE).gds
+$(call view_dir,$(1))/$(1).gds: $(BUILD)/$(1)/$(FINAL_STAGE).gds
 	mkdir -p $$(@D) && cp $$< $$@
 
-$(BUILD)/$(1)/views/$(1).v: $(BUILD)/signoff/$(1)/layout/final.v
+$(call view_dir,$(1))/$(1).v: $(BUILD)/signoff/$(1)/layout/final.v
 	mkdir -p $$(@D) && cp $$< $$@
-
-$(BUILD)/$(1)/views/timing/$(1).func.sdc: constraints/$(1).func.sdc constraints/$(1).shared.sdc
-	mkdir -p $$(@D)
-	sed '/set_driving_cell/d' constraints/$(1).shared.sdc > $$(@D)/$(1).shared.sdc
-	cp constraints/$(1).func.sdc $$@
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_views,$(level))))
 
+define view_parasitics
+$(call view_dir,$(1))/$(1).$(2).spef: $(BUILD)/signoff/$(1)/parasitics/$(CELL_CORNER_$(2)).spef
+	mkdir -p $$(@D) && cp $$< $$@
+endef
+$(foreach level,$(LEVELS),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_parasitics,$(level),$(corner)))))
+
+# The port budgets count from the register nearest the mean clock arrival,
+# which the sign-off helper finds on the final netlist with its parasitics.
+# The handed-off SDC names that register, so it needs no helper, but it holds
+# for one corner only.
+define view_constraints
+$(call view_dir,$(1))/$(1).$(2).$(3).sdc: constraints/$(1).$(2).sdc constraints/$(1).shared.sdc flow/handoff_sdc.tcl \
+		$(call view_dir,$(1))/$(1).v $(call view_dir,$(1))/$(1).$(3).spef $(call BLOCK_LIBS_$(1),$(3))
+	mkdir -p $(call view_work,$(1))
+	$(call view_env,$(1),$(3)) SOURCE_SDC=constraints/$(1).$(2).sdc HANDOFF_SDC=$$@ \
+		$(call run_sta,flow/handoff_sdc.tcl,$(call view_work,$(1))/$(2).$(3).resolve.log) || \
+		{ tail -20 $(call view_work,$(1))/$(2).$(3).resolve.log; exit 1; }
+endef
+$(foreach level,$(LEVELS),$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS), \
+	$(eval $(call view_constraints,$(level),$(mode),$(corner))))))
+
 # The partition's abstract and timing models come from the layout flow
-# (partition-views), since the top is laid out around them.
+# (partition-views), since the top is laid out around them. Its GDS copy and its
+# constraints without the input drivers are made here for that flow.
+$(VIEWS)/timing/$(PARTITION).func.sdc: constraints/$(PARTITION).func.sdc constraints/$(PARTITION).shared.sdc
+	mkdir -p $(@D)
+	sed '/set_driving_cell/d' constraints/$(PARTITION).shared.sdc > $(@D)/$(PARTITION).shared.sdc
+	cp constraints/$(PARTITION).func.sdc $@
+
+ifneq ($(VIEW_ROOT),$(BUILD))
+$(VIEWS)/$(PARTITION).gds: $(BUILD)/$(PARTITION)/$(FINAL_STAGE).gds
+	mkdir -p $(@D) && cp $< $@
+
+$(foreach view,lef $(foreach corner,$(VIEW_CORNERS),$(corner).lib),$(call view_dir,$(PARTITION))/$(PARTITION).$(view)): \
+		$(call view_dir,$(PARTITION))/%: $(VIEWS)/%
+	mkdir -p $(@D) && cp $< $@
+endif
+
 define level_abstract
-$(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/$(FINAL_STAGE).def
-	mkdir -p $$(@D)
-	printf '%s\n' $$(foreach lef,$$(call level_lefs,$(1)),'read_lef $$(lef)') 'read_def $$<' \
-		'write_abstract_lef -bloat_occupied_layers $$@' | $$(call run_router,$$@.log)
+$(call view_dir,$(1))/$(1).lef: $(BUILD)/$(1)/$(FINAL_STAGE).def
+	mkdir -p $$(@D) $(call view_work,$(1))
+	printf '%s\n' $(foreach lef,$(call level_lefs,$(1)),'read_lef $(lef)') 'read_def $$<' \
+		'write_abstract_lef -bloat_occupied_layers $$@' | $(call run_view_router,$(call view_work,$(1))/abstract.log)
 endef
 $(foreach level,$(filter-out $(PARTITION),$(LEVELS)),$(eval $(call level_abstract,$(level))))
 
+# A level's model is timed on sign-off's parasitics with its functional
+# constraints at that corner, without the input drivers, which the level above
+# counts at its own pins.
 define view_model
-$(BUILD)/$(1)/views/$(1).$(2).lib: $(BUILD)/$(1)/$(FINAL_STAGE).def $(BUILD)/$(1)/views/timing/$(1).func.sdc \
-		$(call BLOCK_LIBS_$(1),$(2))
-	printf '%s\n' $$(foreach lef,$$(call level_lefs,$(1)),'read_lef $$(lef)') \
-		$$(foreach lib,$$(call corner_libs,$(1),$(2)),'read_liberty $$(lib)') 'read_def $$<' \
-		'set ::clock_tree_built 1' 'read_sdc $(BUILD)/$(1)/views/timing/$(1).func.sdc' \
-		$$(foreach spef,$$(wildcard $(BUILD)/signoff/$(1)/parasitics/*$$(CELL_CORNER_$(2))*.spef),'read_spef $$(spef)') \
-		'write_timing_model -library_name $(1)_$(2) $$@' | $$(call run_router,$$@.log)
+$(call view_dir,$(1))/$(1).$(2).lib: $(BUILD)/$(1)/$(FINAL_STAGE).def $(call view_dir,$(1))/$(1).func.$(2).sdc \
+		$(call view_dir,$(1))/$(1).$(2).spef $(call BLOCK_LIBS_$(1),$(2))
+	mkdir -p $(call view_work,$(1))
+	sed '/^set_driving_cell/d' $(call view_dir,$(1))/$(1).func.$(2).sdc > $(call view_work,$(1))/model.$(2).sdc
+	printf '%s\n' $(foreach lef,$(call level_lefs,$(1)),'read_lef $(lef)') \
+		$(foreach lib,$(call corner_libs,$(1),$(2)),'read_liberty $(lib)') 'read_def $$<' \
+		'read_spef $(call view_dir,$(1))/$(1).$(2).spef' 'read_sdc $(call view_work,$(1))/model.$(2).sdc' \
+		'write_timing_model -library_name $(1)_$(2) $$@' | $(call run_view_router,$(call view_work,$(1))/model.$(2).log)
 endef
 $(foreach level,$(filter-out $(PARTITION),$(LEVELS)),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_model,$(level),$(corner)))))
 
