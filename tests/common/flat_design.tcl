@@ -51,11 +51,11 @@ puts "parasitics: rrc_top $::env(TOP_PARASITICS), rrc_group $::env(PARTITION_PAR
 # move that reference, so the core_clk outputs are timed again from the top
 # register nearest the mean of the top's registers alone.
 set arrivals {}
-foreach pin [sta::all_registers -clock_pins] {
-    if {[string match u_group* [get_full_name $pin]]} continue
-    set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
-    if {[dict exists $arrival core_clk]} {
-        lappend arrivals [list $pin [lindex [dict values [dict get $arrival core_clk]] 0]]
+dict for {scene pins} [::clock_arrival::sinks core_clk] {
+    dict for {pin latency} $pins {
+        if {![string match u_group* [get_full_name $pin]]} {
+            lappend arrivals [list $pin $latency]
+        }
     }
 }
 if {![llength $arrivals]} {
