@@ -150,10 +150,12 @@ $(BUILD)/strip.txt: $(foreach level,$(LAYOUT_LEVELS),$(BUILD)/$(level)/synth/net
 		> $@.new && mv $@.new $@ && cat $@
 
 # NORTH PIN ORDER
-north-pins: $(BUILD)/rrc_top/north_pins.txt
+# The rx pins of the final top layout in head-group order, a table for chip integration
+north-pins: doc/north_pins.rst
 
-$(BUILD)/rrc_top/north_pins.txt: $(BUILD)/rrc_top/floorplan.odb flow/north_pins.tcl
-	$(call layout_env,rrc_top) NORTH_PINS=$@ $(PNR) -exit flow/north_pins.tcl > $(BUILD)/rrc_top/logs/north_pins.log 2>&1
+doc/north_pins.rst: $(BUILD)/rrc_top/final.def flow/north_pins.tcl
+	$(call layout_env,rrc_top) NORTH_PINS=$@ $(PNR) -exit flow/north_pins.tcl > $(BUILD)/rrc_top/logs/north_pins.log 2>&1 || \
+		{ tail -20 $(BUILD)/rrc_top/logs/north_pins.log; exit 1; }
 
 # FLOORPLAN AND SCAN CHECK
 # Holds the latest placed DEF of a level, or CHECK_DEF, to the floorplan and scan targets.
