@@ -559,15 +559,25 @@ Top
   counted, and the core is made taller by the band, so the south band keeps
   its height.
 * The merge SRAMs sit on the south core edge in orientation MX, pins facing the
-  partitions. Each is centred under the partition whose ``eq_data`` pins reach
-  it first; merge SRAMs 1 and 2 move 60.48 um outward. This leaves a centre
-  gap of 1000.6 um, where the two history SRAMs sit side by side on the south
-  edge, also MX, with 55.8 um beside each of them.
+  partitions. Each stands 40 um east of the west edge of the partition whose
+  ``eq_data`` pins reach it first, so that its slice of the merge logic lies
+  between its pins and the partition's ``eq_*`` pins. The two history SRAMs
+  follow merge SRAM 1 at the middle of the strip, also MX, 20 um apart, and
+  merge SRAM 2 moves east as far as they need (13.6 um).
+* Each skew tracker group exchanges marks and offsets with its own partition
+  and only seeds from and commits to the history. A placement region therefore
+  holds each group east of its merge SRAM, under its partition's ``mark_*``
+  and ``skew_*`` pins, with room for the group at 55% density (group 1 above
+  the history SRAMs). A group is its registers and the logic that feeds them
+  and no other group; the region guides global placement only and is removed
+  before the repairs, whose buffers must stand beside the nets they serve.
+  With the four groups packed at the middle, 1,754 nets had to cross the
+  166 um beside merge SRAM 2 at 50% utilization.
 * The AXI register file and the reset synchronizer of ``cfg_rst_n`` are held
-  in a region between the west core edge and merge SRAM 0.
+  in a region at the west end, 300 um wide, above merge SRAM 0.
 * Each rx pin of the north edge is straight above the partition pin that its
   buffer feeds (Metal4). ``make north-pins`` writes their order west to east into
-  ``build/rrc_top/north_pins.txt`` (``flow/north_pins.tcl``).
+  ``doc/north_pins.rst`` from the final layout (``flow/north_pins.tcl``).
 * ``core_clk`` is on Metal4 at the south edge centre, between the history
   SRAMs. The south edge carries, on TopMetal1 at 6.56 um, the 64 bits of
   ``det_data`` of each group with the group's eight scan ports under its merge
@@ -594,8 +604,8 @@ Power grid
        supply pins
    * - ``rrc_top``
      - TopMetal1
-     - 2.2 um with 2.0 um between VDD and VSS, at a 44th of the partition
-       pitch (37.8 um), so that one pair runs up the middle of each channel
+     - 2.2 um with 2.0 um between VDD and VSS, at a 22nd of the partition
+       pitch (75.6 um), so that one pair runs up the middle of each channel
    * - ``rrc_top``
      - TopMetal2
      - 4.0 um at 75.6 um across the whole strip, as the supply pins, with vias
@@ -610,7 +620,10 @@ TopMetal1, so TopMetal2 carries only the top's grid. The channel straps join
 the TopMetal2 straps over the partitions to those of the band. At placement,
 with the default activity of 0.1 at the slow corner and the grid fed from its
 top straps, the worst static drop is 0.15% in the partition and 0.46% in the
-top, against shares of 2.0% and 1.0%.
+top, against shares of 2.0% and 1.0%. Sign-off measured 0.06% in the top with
+44 strap pairs per partition pitch, while the pairs took one TopMetal1 track in
+two over merge SRAMs 1 and 2, where TopMetal1 is the only vertical layer. The
+top therefore has half as many pairs; its drop at sign-off is in the README.
 
 Scan
 ~~~~
@@ -664,9 +677,9 @@ placed DEF and fails on each of these misses:
 * partitions out of group order, not R0 or not under the rx band at the north
   core edge, or channels over 30 um;
 * merge and history SRAMs that are not MX on the south core edge, merge SRAMs
-  0 and 3 more than a site off their partition's centre, merge SRAMs 1 and 2
-  not 40 to 90 um outward, history SRAMs outside the centre gap or off its
-  centre, or register file cells east of merge SRAM 0;
+  other than 40 um east of their partition's west edge (merge SRAM 2 up to
+  90 um more), history SRAMs less than 20 um from their neighbours, or
+  register file cells more than 300 um from the west core edge;
 * a strip outside 5:1 +- 0.25;
 * a pin on the wrong edge or span, a top rx pin more than 0.5 um off its
   partition pin, ``core_clk`` off the south edge centre, a signal pin above the
@@ -716,16 +729,16 @@ and down.
      - 1628.64 x 914.76
      - 1644.00 x 929.88
    * - ``rrc_top``
-     - 43%
+     - 50%
      - 451,840
      - 699,387
-     - 6636.48 x 1349.46
-     - 6651.84 x 1364.58
+     - 6636.48 x 1292.76
+     - 6651.84 x 1307.88
 
 The partition is shorter than the 975.24 um of the first derivation above,
 because the debugged RTL synthesizes to fewer cells (19,995 against 22,400).
-The top is sized at 43% and not at its target of 50%. At 50% the die is
-1307.88 um high, and global routing failed: 1,754 nets must cross the 166 um
-between merge SRAM 2 and partition 2, where the router counts 1,261 tracks.
-The top's utilization target therefore stays open, and its outline is the one
-at 43%.
+The top was first sized at 43%, because at 50% (a die 1307.88 um high)
+global routing failed: 1,754 nets had to cross the 166 um between merge SRAM 2
+and partition 2, where the router counts 1,261 tracks. With the tracker groups
+held under their own partitions (section *Floorplan*, run record *Top at 50%
+utilization*) the top routes at 50%, and its outline is the one above.

@@ -174,6 +174,42 @@ for the top.
      - not run
      - not taken
      - ``frozen_signoff.rst``
+   * - top trials, 0.50, tracker regions through the repairs
+     - detailed placement
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not run
+     - not taken
+     - ``top_at_half.rst`` (DPL-0036)
+   * - top trial, 0.50, tracker regions with shared fan-in
+     - global route
+     - -12.482 (global route)
+     - -2,406.69
+     - +0.116
+     - 0 edges short of free tracks
+     - not run
+     - not taken
+     - ``top_at_half.rst``
+   * - partition 7, shift-mode resets as tester inputs
+     - finish, views
+     - +1.004 (sign-off)
+     - 0
+     - +0.106 (sign-off)
+     - 0
+     - 0
+     - 561,092 (cells only)
+     - ``top_at_half.rst``
+   * - top 11, floorplan from the data flow, utilization 0.50
+     - finish
+     - +0.194 (sign-off)
+     - 0
+     - +0.077 (sign-off)
+     - 0
+     - 0
+     - 575,460 (cells only)
+     - ``top_at_half.rst``
 
 Top runs 1 to 6 give slack after the clock trees, since they stop at global
 route. Sign-off figures are in ``partition_to_gds.rst`` and
