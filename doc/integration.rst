@@ -12,12 +12,15 @@ clock and time the block.
 
 Every figure here names the run it comes from, listed under *Runs* at the end.
 Unless noted, a figure is from the frozen RTL's layout and sign-off on commit
-4a45034. The figures are refreshed at release together with the views.
+4a45034, with the top at 43% utilization. The top has since been laid out
+again at 50% and signed off with both levels (run record *Top at 50%
+utilization*). Its outline below is the new one; the clock, timing and view
+figures are taken again from the new layouts at release.
 
 Outline and pins
 ----------------
 
-The die of ``rrc_top`` is 6651.84 by 1364.58 um with its core inset by 7.68 um
+The die of ``rrc_top`` is 6651.84 by 1307.88 um with its core inset by 7.68 um
 across and 7.56 um up and down (top sign-off). The block has no pin on its east
 edge.
 
@@ -368,11 +371,8 @@ the fast corner.
 
 Open:
 
-* Timing across the hierarchy misses on the ``det_data`` outputs by 0.058 ns
-  of hold at the fast corner (flat-timing check). The shift-mode reset miss of
-  that check has new constraints, which no run has judged yet.
-* The top's utilization is 43% against its target of 50%, and a new layout at
-  50% has not yet been signed off.
+* The figures of this note that come from the 43% layout must be taken again
+  from the 50% layouts, whose sign-off and flat timing pass (README).
 * The abstract blocks TopMetal2 over the whole outline (see *Routing layers*).
 * The timing models of the top are estimates, and the chip has no model of
   shift mode.
