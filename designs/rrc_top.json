@@ -107,10 +107,10 @@
       "+test=workload",
       "+test=rate_overrun",
       "+test=stall_overrun",
-      "+test=resets",
+      "+test=resets,row_restart",
       "+test=reset_sweep",
       "+test=marks",
-      "+test=offsets",
+      "+test=offsets,steps",
       "+test=reread",
       "+test=backpressure",
       "+test=registers",

@@ -1343,6 +1343,149 @@ module rrc_harness
     settle("seeded reread", 128);
   endtask
 
+  // STEPS OF NINE SAMPLES AND MORE IN A LAGGING AND IN A CAUGHT-UP READ
+
+  // Lane 0 of group 2 steps back by 9 to 15 samples every second codeword,
+  // from a start at the first or second sample of a word. A lagging read is
+  // then still in the window's second word when the next start lies in the
+  // base word, and its last steps move the base past that start. Every
+  // other lane holds still, so that no other group holds the codeword start
+  // back.
+  function automatic int back_skew(int group, int lane, int k);
+    int high;
+    if (lane == 3) return 0;
+    if (lane != 0 || group != 2) return 2 * lane - 7;
+    high = ((k / 2) % 3 == 2) ? 0 : -1;
+    return (k % 2 == 0) ? high : high - 9 - (k / 2) % 7;
+  endfunction
+
+  // Every lane but the reference jumps by 16 to 22 samples at S = 64, out of
+  // its window, so that windows are placed again while they still fetch.
+  function automatic int jump_skew(int group, int lane, int k);
+    if (lane == 3) return 0;
+    return ((k + lane + group) % 2 == 0) ? 8 + (lane + k) % 4 : -8 - (lane + group + k) % 4;
+  endfunction
+
+  task automatic test_steps();
+    int back_first = 200;
+    int back_count = 24;
+    int jump_first = 3600;
+    int jump_count = 64;
+    set_clocks(RX_100, 10.5, 11.0, 12.0);
+    new_tapes(jump_first + 64 * (jump_count + 3));
+    for (int g = 0; g < GROUPS; g++) begin
+      for (int i = 0; i < LANES; i++) begin
+        for (int k = 0; k < back_count + 2; k++) tapes[g].place_mark(i, back_first + 128 * k + back_skew(g, i, k), 16'hF0A5);
+        for (int k = 0; k < jump_count + 2; k++) tapes[g].place_mark(i, jump_first + 64 * k + jump_skew(g, i, k), 16'hF0A5);
+      end
+    end
+    clean_tapes();
+    power_on();
+    configure(32'h0006_0110, 32'h0010_F0A5, 32'd48, 32'h0000_3333);
+    random_coefficients(1);
+
+    step("read lagging its marks by AVAIL_MARGIN 96, lane 0 of group 2 stepping back 9 to 15 samples");
+    start_streams();
+    send_command(retry_command(OP_READ, 16'h0500));
+    wait_position(0, back_first + 128 * back_count);
+    settle("steps back", 128);
+    check_resyncs("steps back", 0, 0);
+
+    step("jumps of 16 to 22 samples at S = 64 with AVAIL_MARGIN 0, the read waiting at every boundary");
+    reg_write(12'h004, 32'h0000_0100);
+    reg_write(12'h00C, 32'd20);
+    rewind(jump_first - 40);
+    send_command(retry_command(OP_READ, 16'h0600));
+    start_streams();
+    wait_position(0, jump_first + 64 * jump_count);
+    settle("jumps", 64);
+    check_resyncs("jumps", 0, 0);
+  endtask
+
+  // RESTART WHOSE FIRST CODEWORD BEGINS IN THE FIRST ROW WRITTEN
+
+  // After an rx reset the group's stream resumes 15 vectors before a
+  // reference mark, so the mark ends at write index 15. Lanes 0 to 2 trail
+  // their reference by 10 to 14 samples and start in row 0 of the buffer.
+  task automatic test_row_restart();
+    int references [GROUPS] = '{7, 7, 7, 7};
+    int skews [LANES] = '{-12, -10, -14, 3, -5, 6, -2, 0};
+    int count = 110;
+    int mark;
+    int previous;
+    set_clocks(RX_100, 10.5, 11.5, 13.0);
+    new_tapes(100 + 64 * (count + 2));
+    for (int g = 0; g < GROUPS; g++) begin
+      for (int i = 0; i < LANES; i++) place_steady(g, i, 100, 64, count, skews[i]);
+    end
+    clean_tapes();
+    power_on();
+    configure(32'h0000_1000, 32'h0010_F0A5, 32'h10, 32'h0000_7777);
+    random_coefficients(1);
+    start_streams();
+    send_command(retry_command(OP_READ, 16'h0700));
+    wait_words(4 * 64);
+
+    for (int round = 0; round < 2; round++) begin
+      for (int g = 0; g < GROUPS; g++) begin
+        step($sformatf("rx reset of group %0d, its stream resuming 15 vectors before a reference mark", g));
+        previous = model.restarts;
+        mark = tapes[g].next_mark(references[g], tape_position[g] + 1);
+        tape_stop[g] = mark - 30;
+        wait (tape_position[g] >= tape_stop[g]);
+        do rx_edge(g); while (rx_valid_now(g));
+        rx_reset_pulse(g);
+
+        // The stream resumes once the buffer handshake is over, so that the
+        // first vector sent takes write index 0.
+        #600.0;
+        tape_position[g] = tapes[g].next_mark(references[g], tape_position[g] + 100) - 15;
+        start_stream(g);
+        wait_restarts(previous + 1);
+        wait_words(3 * 64);
+      end
+    end
+    settle("row restarts", 64);
+    check_resyncs("row restarts", 8, 8);
+  endtask
+
+  // LONG RX RESET WHILE THE OTHER GROUPS MEASURE
+
+  // The rx reset of group 1 falls just after a reference mark of the other
+  // groups, whose lanes still send their marks after the read has ended,
+  // and it lasts about four codewords of S = 512. On the frozen RTL the
+  // other groups overrun while the read is halted, and the read never
+  // restarts.
+  task automatic test_long_reset();
+    int references [GROUPS] = '{0, 0, 0, 0};
+    int skews [LANES] = '{0, 5, 9, 12, 3, 7, 10, 14};
+    int count = 16;
+    int mark;
+    set_clocks(RX_100, 10.5, 11.5, 13.0);
+    new_tapes(100 + 512 * (count + 2));
+    for (int g = 0; g < GROUPS; g++) begin
+      for (int i = 0; i < LANES; i++) place_steady(g, i, 100, 512, count, skews[i]);
+    end
+    clean_tapes();
+    power_on();
+    configure(32'h0000_1030, 32'h0010_F0A5, 32'h10, 32'h0);
+    random_coefficients(1);
+    start_streams();
+    send_command(retry_command(OP_READ, 16'h0800));
+    wait_words(3 * 512);
+
+    step("rx reset of group 1 held for four codewords, asserted just after a reference mark of group 0");
+    mark = tapes[0].next_mark(0, tape_position[0] + 1);
+    wait_position(0, mark + 2);
+    rx_reset_assert(1);
+    wait_position(0, mark + 4 * 512 + 100);
+    rx_reset_release(1);
+    wait_restarts(model.restarts_cleared + 1, 6000);
+    wait_words(3 * 512);
+    settle("long reset", 512);
+    check_resyncs("long reset", 1, 1);
+  endtask
+
   // REREAD WITH THE GROUPS STARTING AT DIFFERENT TIMES
 
   task automatic test_reread();
@@ -1809,6 +1952,9 @@ module rrc_harness
       "reset_sweep": test_reset_sweep();
       "marks": test_marks();
       "offsets": test_offsets();
+      "steps": test_steps();
+      "row_restart": test_row_restart();
+      "long_reset": test_long_reset();
       "reread": test_reread();
       "backpressure": test_backpressure();
       "registers": test_registers();
@@ -1834,6 +1980,35 @@ module rrc_harness
   endtask
 
   bit started = 0;
+  string test_list [$];
+
+  // +test takes a comma-separated list of tests, run one after the other.
+  function automatic void split_names(string names);
+    int first;
+    first = 0;
+    for (int k = 0; k <= names.len(); k++) begin
+      if (k == names.len() || names[k] == ",") begin
+        test_list.push_back(names.substr(first, k - 1));
+        first = k + 1;
+      end
+    end
+  endfunction
+
+  // A later test of a list starts from stopped streams and a plain ready
+  // pattern, and the fault bookkeeping of the last one is dropped. Its own
+  // power-on then resets the block and the model.
+  task automatic idle_bench();
+    foreach (tape_stop[g]) begin
+      tape_stop[g] = 0;
+      tape_position[g] = 0;
+      every_edge[g] = 0;
+      dropped_possible[g] = 0;
+    end
+    ready_mode = 1;
+    burst_on = 0;
+    model.overrun_cleared();
+    core_cycles(40);
+  endtask
 
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -1847,10 +2022,15 @@ module rrc_harness
     foreach (junk_random[g]) junk_random[g] = new(seed + 101 * (g + 1));
     #0.1;
     if (speed_run) test_name = "speed";
-    watchdog_us = watchdog_for(test_name);
+    split_names(test_name);
+    watchdog_us = 0.0;
+    foreach (test_list[k]) watchdog_us += watchdog_for(test_list[k]);
     started = 1;
     $display("rrc bench: test %s, seed %0d, core period %0.3f ns", test_name, seed, period_ns);
-    run_test(test_name);
+    foreach (test_list[k]) begin
+      if (k > 0) idle_bench();
+      run_test(test_list[k]);
+    end
     finish_run();
   end
 
