@@ -255,7 +255,7 @@ utilization: FORCE
 # ALL CHECKS
 # The layout checks judge the final layout of each level, and fail where there
 # is none yet.
-OWN_CHECKS = latency four-state scan-shift utilization clock-tree gray-buses flat-timing
+OWN_CHECKS = latency four-state scan-shift utilization clock-tree gray-buses flat-timing speed-extreme
 
 own-checks: FORCE
 	@passed=0; failed=0; \
@@ -267,3 +267,98 @@ own-checks: FORCE
 	echo "own checks: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+# SPEED EXTREMES
+# The speed bench runs with every rx clock at 58 or 100 MHz, on the RTL and on
+# the final netlist of the top with the partition's final netlist in its four
+# places, each in two states (cells from Liberty) and in four states (the kit's
+# cell models). Each list of runs is one clock assignment per group.
+SPEED_DIR     ?= $(CHECKS_DIR)/speed_extreme
+SPEED_RUNS    ?= 58,100,100,58 100,58,58,100 58,58,100,100
+SPEED_PERIOD  ?= $(BENCH_PERIOD)
+SPEED_LIMIT    = 50000
+SPEED_TIMEOUT  = 1800
+SPEED_BENCH    = $(filter-out tb/rrc_tb.sv,$(shell jq -r '.bench.files[]' designs/rrc_top.json)) $(SPEED_FILE)
+SPEED_NETLIST_rrc_top   = $(firstword $(wildcard $(BUILD)/rrc_top/final.v $(BUILD)/signoff/rrc_top/layout/final.v))
+SPEED_NETLIST_rrc_group = $(firstword $(wildcard $(BUILD)/rrc_group/final.v $(BUILD)/signoff/rrc_group/layout/final.v))
+SPEED_NETLISTS = $(SPEED_NETLIST_rrc_group) $(SPEED_NETLIST_rrc_top)
+SPEED_INPUTS   = $(SPEED_BENCH) $(SIM_CELL_MODELS) $(TWO_STATE_CELL_MODELS) $(SIM_MACRO_MODELS) $(CELL_LIB) \
+	$(if $(FAULT),$(wildcard $(FAULT)/*))
+
+# The stamps hold the tool commands as expanded, without their quotes.
+SPEED_TOOLS = $(subst ',,$(call build_two_state,LIST,TOP,FOLDER,LOG) $(call liberty_models,LIBERTY,OUT) \
+	$(call run_two_state,FOLDER,PLUSARGS,LOG) $(call run_four_state,LIST,TOP,PLUSARGS,LOG))
+
+.PHONY: speed-extreme
+
+speed-extreme: $(SPEED_DIR)/passed
+	@cat $(SPEED_DIR)/speed_extreme.txt
+
+$(SPEED_DIR)/rtl.sha: FORCE
+	@$(call write_stamp,$(call design_files,rrc_top) $(SPEED_INPUTS),$(FAULT) $(SPEED_TOOLS))
+
+$(SPEED_DIR)/netlist.sha: FORCE $(SPEED_NETLISTS)
+	@test -n "$(SPEED_NETLIST_rrc_top)" -a -n "$(SPEED_NETLIST_rrc_group)" || \
+	  { echo "FAIL: no final netlist of rrc_top and rrc_group"; rm -f $(SPEED_DIR)/passed $(SPEED_DIR)/speed_extreme.txt; exit 1; }
+	@$(call write_stamp,$(SPEED_NETLISTS) tests/scan_shift/prepare_netlist.py $(SPEED_INPUTS),$(FAULT) $(SPEED_TOOLS))
+
+# RTL bench
+$(SPEED_DIR)/rtl/bench: $(SPEED_DIR)/rtl.sha
+	@rm -f $(SPEED_DIR)/passed $(SPEED_DIR)/speed_extreme.txt
+	@$(call planted,$(SPEED_DIR)/rtl_design,$(call design_files,rrc_top),$(SPEED_DIR)/rtl_design.f)
+	@printf '%s\n' $(TWO_STATE_CELL_MODELS) $(SIM_MACRO_MODELS) > $(SPEED_DIR)/rtl_two_state.f
+	@printf '%s\n' $(SIM_CELL_MODELS) $(SIM_MACRO_MODELS) > $(SPEED_DIR)/rtl_four_state.f
+	@for list in two_state four_state; do \
+	  cat $(SPEED_DIR)/rtl_design.f >> $(SPEED_DIR)/rtl_$$list.f; printf '%s\n' $(SPEED_BENCH) >> $(SPEED_DIR)/rtl_$$list.f; done
+	@echo "speed-extreme: building the RTL bench"
+	@$(call build_two_state,$(SPEED_DIR)/rtl_two_state.f,$(SPEED_TOP),$(SPEED_DIR)/rtl,$(SPEED_DIR)/rtl_build.log) || \
+	  { echo "FAIL: the RTL bench does not build ($(SPEED_DIR)/rtl_build.log)"; exit 1; }
+
+# Netlist bench. The copies are named NAME.netlist.v, so that a fault edits
+# them with NAME.netlist.sed and leaves the RTL of the same name alone.
+$(SPEED_DIR)/netlist/bench: $(SPEED_DIR)/netlist.sha
+	@rm -f $(SPEED_DIR)/passed $(SPEED_DIR)/speed_extreme.txt
+	@rm -rf $(SPEED_DIR)/netlists && mkdir -p $(SPEED_DIR)/netlists
+	@for level in rrc_group rrc_top; do \
+	  case $$level in rrc_group) netlist=$(SPEED_NETLIST_rrc_group);; *) netlist=$(SPEED_NETLIST_rrc_top);; esac; \
+	  echo "$$level: $$netlist"; \
+	  python3 tests/scan_shift/prepare_netlist.py $$netlist $(SPEED_DIR)/netlists/$$level.netlist.v || exit 1; \
+	done
+	@$(call planted,$(SPEED_DIR)/netlist_design,$(SPEED_DIR)/netlists/rrc_group.netlist.v $(SPEED_DIR)/netlists/rrc_top.netlist.v,$(SPEED_DIR)/netlist_design.f)
+	@$(call liberty_models,$(CELL_LIB),$(SPEED_DIR)/cells.v)
+	@echo '+define+SPEED_NETLIST' > $(SPEED_DIR)/netlist_two_state.f
+	@echo '+define+SPEED_NETLIST' > $(SPEED_DIR)/netlist_four_state.f
+	@printf '%s\n' $(SPEED_DIR)/cells.v $(TWO_STATE_CELL_MODELS) $(SIM_MACRO_MODELS) >> $(SPEED_DIR)/netlist_two_state.f
+	@printf '%s\n' $(SIM_CELL_MODELS) $(SIM_MACRO_MODELS) >> $(SPEED_DIR)/netlist_four_state.f
+	@for list in two_state four_state; do \
+	  cat $(SPEED_DIR)/netlist_design.f >> $(SPEED_DIR)/netlist_$$list.f; printf '%s\n' $(SPEED_BENCH) >> $(SPEED_DIR)/netlist_$$list.f; done
+	@echo "speed-extreme: building the netlist bench"
+	@$(call build_two_state,$(SPEED_DIR)/netlist_two_state.f,$(SPEED_TOP),$(SPEED_DIR)/netlist,$(SPEED_DIR)/netlist_build.log) || \
+	  { echo "FAIL: the netlist bench does not build ($(SPEED_DIR)/netlist_build.log)"; exit 1; }
+
+$(SPEED_DIR)/runs.sha: FORCE
+	@$(call write_stamp,tests/speed_extreme/judge.py,$(SPEED_RUNS) $(SPEED_PERIOD) $(SPEED_LIMIT) $(SPEED_TOOLS))
+
+# Every run is judged from its log, and the table goes to speed_extreme.txt.
+$(SPEED_DIR)/passed: $(SPEED_DIR)/rtl/bench $(SPEED_DIR)/netlist/bench $(SPEED_DIR)/runs.sha
+	@rm -f $@ $(SPEED_DIR)/speed_extreme.txt $(SPEED_DIR)/*_mhz_*.log
+	@runs=""; \
+	for design in rtl netlist; do \
+	  for states in two_state four_state; do \
+	    for clocks in $(SPEED_RUNS); do \
+	      plusargs="+rx_mhz=$$clocks +period_ns=$(SPEED_PERIOD)"; \
+	      log=$(SPEED_DIR)/$${design}_$${states}_mhz_$$(echo $$clocks | tr , _).log; \
+	      start=$$(date +%s); \
+	      if [ $$states = two_state ]; then \
+	        timeout $(SPEED_TIMEOUT) $(call run_two_state,$(SPEED_DIR)/$$design,$$plusargs,$$log); \
+	      else \
+	        timeout $(SPEED_TIMEOUT) $(call run_four_state,$(SPEED_DIR)/$${design}_four_state.f,$(SPEED_TOP),$$plusargs,$$log); \
+	      fi; \
+	      echo "wall $$(( $$(date +%s) - start )) s" >> $$log; \
+	      runs="$$runs $$design:$$(echo $$states | tr _ -):$$clocks:$$log"; \
+	    done; \
+	  done; \
+	done; \
+	python3 tests/speed_extreme/judge.py --limit $(SPEED_LIMIT) --period $(SPEED_PERIOD) \
+	  --netlists "$(SPEED_NETLIST_rrc_top) with $(SPEED_NETLIST_rrc_group)$(if $(FAULT), and the fault $(FAULT))" \
+	  --out $(SPEED_DIR)/speed_extreme.txt $$runs
+	@touch $@
