@@ -69,7 +69,7 @@
       "+test=rate_overrun",
       "+test=stall_overrun",
       "+test=resets,row_restart",
-      "+test=reset_sweep",
+      "+test=reset_sweep,long_reset",
       "+test=marks",
       "+test=offsets,steps",
       "+test=reread",

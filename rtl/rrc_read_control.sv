@@ -50,6 +50,7 @@ module rrc_read_control (
   // STATUS
   output logic        read_running,
   output logic        read_waiting,
+  output logic        read_halted,
   output logic        resync_event,
   output logic        boundary_wait
 );
@@ -278,5 +279,6 @@ module rrc_read_control (
   // STATUS
   assign read_running = state_q != IDLE;
   assign read_waiting = (state_q == WAIT) || (state_q == HALT);
+  assign read_halted = state_q == HALT;
 
 endmodule

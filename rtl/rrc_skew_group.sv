@@ -24,6 +24,7 @@ module rrc_skew_group #(
   // READ CONTROL
   input  logic        restart,
   input  logic        halt,
+  input  logic        read_halted,
   input  logic        cw_started,
   input  logic        seeding,
   input  logic        commit_hold,
@@ -219,7 +220,7 @@ module rrc_skew_group #(
       ref_seen_q   <= !clear && (ref_seen_q || ref_accept);
       marked_q     <= clear ? 8'd0 : marked_next;
       unsent_q     <= unsent_d;
-      skew_valid_q <= send;
+      skew_valid_q <= send && !read_halted;
     end
   end
 
@@ -362,6 +363,9 @@ module rrc_skew_group #(
   end
 
   // OUTPUTS
+  // While the read is halted no transfer reaches the partition. A window placed
+  // then would stop the group's writes 512 samples on and hold the group in
+  // overrun, so the read could not restart. The restart sends every lane again.
   assign skew_valid  = skew_valid_q;
   assign skew_mask   = skew_mask_q;
   assign skew_offset = skew_offset_q;

@@ -462,6 +462,7 @@ module rrc_top (
   logic        read_seed;
   logic [3:0]  read_hist;
   logic        read_resync;
+  logic        read_halted;
   logic        cw_started;
   logic [15:0] cw_index;
   logic [2:0]  out_count;
@@ -508,6 +509,7 @@ module rrc_top (
     .restart_index  (restart_index),
     .read_running   (read_running),
     .read_waiting   (read_waiting),
+    .read_halted    (read_halted),
     .resync_event   (resync_event),
     .boundary_wait  (boundary_wait)
   );
@@ -534,6 +536,7 @@ module rrc_top (
     .read_seed    (read_seed),
     .read_hist    (read_hist),
     .read_resync  (read_resync),
+    .read_halted  (read_halted),
     .cw_started   (cw_started),
     .cw_index     (cw_index),
     .meas_done    (meas_done),

@@ -1453,9 +1453,8 @@ module rrc_harness
 
   // The rx reset of group 1 falls just after a reference mark of the other
   // groups, whose lanes still send their marks after the read has ended,
-  // and it lasts about four codewords of S = 512. On the frozen RTL the
-  // other groups overrun while the read is halted, and the read never
-  // restarts.
+  // and it lasts about four codewords of S = 512. The halted read must not
+  // leave the other groups overrun, and it must restart once group 1 runs.
   task automatic test_long_reset();
     int references [GROUPS] = '{0, 0, 0, 0};
     int skews [LANES] = '{0, 5, 9, 12, 3, 7, 10, 14};
