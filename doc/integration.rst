@@ -11,18 +11,15 @@ reedbuck-rrc*. This note covers what the chip needs to place, route, power,
 clock and time the block.
 
 Every figure here names the run it comes from, listed under *Runs* at the end.
-Unless noted, a figure is from the frozen RTL's layout and sign-off on commit
-4a45034, with the top at 43% utilization. The top has since been laid out
-again at 50% and signed off with both levels (run record *Top at 50%
-utilization*). Its outline below is the new one; the clock, timing and view
-figures are taken again from the new layouts at release.
+All of them come from the release run of release 1.0, one ``make signoff`` from
+a clean checkout at commit 58e4c63.
 
 Outline and pins
 ----------------
 
-The die of ``rrc_top`` is 6651.84 by 1307.88 um with its core inset by 7.68 um
-across and 7.56 um up and down (top sign-off). The block has no pin on its east
-edge.
+The die of ``rrc_top`` is 6651.84 by 1307.88 um (8,699,808 um2), with its core
+inset by 7.68 um across and 7.56 um up and down (top sign-off). The block has
+no pin on its east edge.
 
 .. list-table::
    :header-rows: 1
@@ -39,66 +36,82 @@ edge.
      - x 781.9 to 5869.4
    * - south
      - ``det_*``, ``retry_*``, ``core_rst_n``, ``scan_mode``, ``scan_en``, ``scan_in`` and ``scan_out`` of chains 0 to 18
-     - TopMetal1, 6.56 um pitch
+     - TopMetal1, 1.64 um square, 6.56 um pitch
      - 349
-     - x 615.0 to 6364.8
+     - x 208.3 to 5777.7
    * - south
      - ``core_clk``
-     - Metal4
+     - Metal4, 0.20 by 0.72 um
      - 1
      - x 3325.9, the centre of the edge
    * - west
      - ``axi_*``, ``cfg_clk``, ``cfg_rst_n``, ``scan_in[19]``, ``scan_out[19]``
-     - Metal3
+     - Metal3, 0.72 by 0.20 um, 1.26 um pitch
      - 110
-     - y 137.3 to 274.7
+     - y 204.5 to 341.9
    * - whole die
      - ``VDD``, ``VSS``
      - TopMetal2
      - 2
      - see *Power*
 
-Pin positions are those of the signed-off top layout. Each group's 67 rx pins
-sit straight above the partition pins that they feed, with ``rx_rst_n``\ *g*,
-``rx_clk``\ *g* and ``rx_valid``\ *g* in the middle of the bus. The partitions
-stand in group order, so the four buses appear west to east in head-group
-order. Every north pin with its
-position and partition is listed in *North pins of rrc_top*, which is written
-from the final layout by ``make north-pins``. The south edge carries the
-64 ``det_data`` bits of each group with the group's eight scan ports under
-that group's merge SRAM, and the detector, retry and reset ports with chains
-16 to 18 around the centre.
+Pin positions are taken from the top's final DEF, the one that the top
+sign-off judged. Each
+group's 67 rx pins sit straight above the partition pins that they feed, with
+``rx_rst_n``\ *g*, ``rx_clk``\ *g* and ``rx_valid``\ *g* in the middle of the
+bus. The partitions stand in group order, so the four buses appear west to east
+in head-group order. Every north pin with its position and partition is listed
+in *North pins of rrc_top*, which is written from the final layout by
+``make north-pins``. The table in the repository was written from a DEF with
+the same checksum as the release run's.
+
+The south edge carries the 64 ``det_data`` bits of each group together with the
+group's eight scan ports under that group's merge SRAM, and the detector,
+retry and reset ports, ``scan_mode``, ``scan_en`` and chains 16 to 18 around
+the centre. A slot over one of the top's TopMetal1 supply straps is left empty,
+so the pitch opens to 19.68 or 26.24 um in places. Between x 3563.7 and
+3622.8 um the ports of chains 8 to 11 and the east end of the centre row
+alternate at 3.28 um,
+one TopMetal1 track, so the chip must reach those 19 pins on neighbouring
+tracks.
 
 Routing layers
 --------------
 
 Inside the block, signals are routed on Metal2 to TopMetal1 at the top and on
 Metal2 to Metal5 in the partitions. Clocks stay on Metal2 to Metal5. TopMetal2
-carries only the supply straps (top sign-off: 89,290 um of routed wire on
+carries only the supply straps (top sign-off: 122,784 um of routed wire on
 TopMetal1 and none on TopMetal2).
 
 The abstract blocks every layer from Metal1 to TopMetal2 over the whole
 outline, because it is written with the occupied layers bloated. No chip route
-may therefore cross the block. Physically the 33.8 um gaps between the
-TopMetal2 straps are free, but the abstract does not offer them, and a chip that
+may therefore cross the block. Physically the gaps between the TopMetal2
+straps (33.8 um, narrower at the north edge) are free, but the abstract does not offer them, and a chip that
 needs them must ask for an abstract with TopMetal2 cut out between the straps.
 
 Power
 -----
 
-The supply pins are the block's TopMetal2 straps. They run east to west over
-the whole die, 4.0 um wide at a 75.6 um pitch, with each VSS strap 37.8 um
-south of a VDD strap (18 straps of each net in the signed-off layout), and they
-reach the west and east die edges. The strap centres lie at
-y = 58.96 um + *k* x 75.6 um for VDD and y = 21.16 um + *k* x 75.6 um for VSS
-from the die's south edge. TopMetal2 is the top layer of the kit, so the chip
-grid joins them by abutment at those two edges, on TopMetal2 straps of the
-same pitch and offset. The straps drop through the top's TopMetal1 straps to the
+The supply pins are the block's TopMetal2 straps. They run east to west,
+4.0 um wide at a 75.6 um pitch, with each VSS strap 37.8 um south of a VDD
+strap. Seventeen straps of each net run over the whole die and reach the west
+and east die edges. Their centres lie at y = 58.96 um + *k* x 75.6 um for VDD
+and y = 21.16 um + *k* x 75.6 um for VSS, *k* = 0 to 16, from the die's south
+edge. TopMetal2 is the top layer of the kit, so the chip grid joins them by
+abutment at those two edges, on TopMetal2 straps of the same pitch and offset.
+
+One more strap of each net runs along the north edge of the core, at
+y = 1286.0 um (VDD) and 1294.0 um (VSS), from x 7.68 to 6644.16 um. It stops
+short of both die edges, so abutment does not reach it, and it is part of the
+pin in the abstract. The straps drop through the top's TopMetal1 straps to the
 partitions' TopMetal1 supply pins and to the SRAMs' Metal5 straps.
 
-Static IR drop is 0.056% in the top (top sign-off) and 0.127% in the
+Static IR drop is 0.139% in the top (top sign-off) and 0.118% in the
 partition (partition sign-off), against shares of 1.0% and 2.0% of the 3%
-budget per rail.
+budget per rail. The block draws 208.4 mW in function mode at the typical
+corner with the activity of the testbench run ``workload`` (top sign-off),
+where each partition counts with the 41.4 mW of its own sign-off. Glitch power
+is left out, since the activity comes from a simulation without cell delays.
 
 Clocks
 ------
@@ -111,8 +124,8 @@ at the north pins.
 The port budgets of ``core_clk`` and ``cfg_clk`` count from the mean clock
 arrival at the block's own registers, so the chip balances its launching and
 capturing registers to these insertion delays. Inside the block the two mean
-arrivals differ by 0.061 ns at the slow corner, so the two clocks must also
-arrive edge-aligned at the pins.
+arrivals differ by 0.017 ns at the slow corner and by 0.053 ns at the fast
+corner, so the two clocks must also arrive edge-aligned at the pins.
 
 .. list-table::
    :header-rows: 1
@@ -123,22 +136,26 @@ arrive edge-aligned at the pins.
      - latest arrival and skew over the whole block, slow / fast (ns)
    * - ``core_clk``
      - 8.68
-     - 2.307 / 1.485 / 1.026 (top sign-off)
-     - 2.734 and 0.648 / 1.303 and 0.364 (clock-tree check)
+     - 2.778 / 1.764 / 1.191 (top sign-off)
+     - 3.189 and 0.494 / 1.493 and 0.319 (clock-tree check)
    * - ``cfg_clk``
      - 17.36
-     - 2.246 / 1.384 / 0.910 (top sign-off)
-     - not measured
+     - 2.795 / 1.723 / 1.138 (top sign-off)
+     - not measured; every ``cfg_clk`` register of the top within 0.164 ns
+       of the mean (top sign-off)
    * - ``rx_clk0`` to ``rx_clk3``
      - 10.0 (runs 58 to 100 MHz)
-     - no register of the top
-     - 1.268 and 0.053 / 0.579 and 0.029 in each partition (clock-tree check)
+     - no register of the top; 1.147 / 0.747 / 0.516 from the partition pin
+       (partition sign-off)
+     - 1.252 to 1.254 and 0.045 / 0.568 and 0.024 in each partition
+       (clock-tree check)
 
 The latest arrival of ``core_clk`` is measured over every register and SRAM
-clock pin of the top and the four partitions, and that of ``rx_clk``\ *g* over
-the partition that it reaches. The rx bus is timed against its clock at the pin
-(see *Constraints*), so the chip needs no balance of the rx clocks, only
-matched routes of each clock and its bus up to the north edge.
+clock pin of the top and the four partitions (22,533 sinks), and that of
+``rx_clk``\ *g* over the 601 sinks of the partition that it reaches. The rx
+bus is timed against its clock at the pin (see *Constraints*), so the chip
+needs no balance of the rx clocks, only matched routes of each clock and its
+bus up to the north edge.
 
 Resets
 ------
@@ -176,6 +193,12 @@ In shift mode ``scan_mode`` bypasses the synchronizers, so the resets reach the
 flops straight from the pins and are timed as inputs of the shift clocks, with
 recovery and removal at the flops.
 
+Each level takes the whole 5.0 ns bound of function mode from its own pins.
+Across the hierarchy the path from ``core_rst_n`` to the reset synchronizer of
+``u_group3`` therefore meets the top's bound by only +0.047 ns at the slow
+corner (flat-timing check), and it passes only because that synchronizer stands
+near its partition pin.
+
 Scan
 ----
 
@@ -199,7 +222,7 @@ Chain *4g + c* for *c* = 0 to 3 is chain *c* of partition *g*.
      - 601
    * - 16, 17, 18
      - ``core_clk``
-     - 1303, 1303, 1305
+     - 1303, 1304, 1304
    * - 19
      - ``cfg_clk``
      - 155
@@ -281,27 +304,27 @@ figures of the hand-off check, in ns:
      - setup, slow
      - hold, fast
    * - func, source constraints
-     - +0.243
-     - +0.098
+     - +0.194
+     - +0.077
    * - func, written constraints
-     - +0.243
-     - +0.098
+     - +0.194
+     - +0.077
    * - shift, source constraints
-     - +17.671
-     - +0.098
+     - +14.889
+     - +0.077
    * - shift, written constraints
-     - +17.671
-     - +0.098
+     - +14.889
+     - +0.077
 
-Function mode agrees with the top sign-off. Shift mode does not, because the
-shift-mode reset constraints changed after that run. They now time the resets
-as inputs of the shift clocks, where that run had the 5.0 ns bound, which the
-flat-timing check missed by 1.072 ns.
+Every hold figure and the function-mode setup figure at the slow corner equal
+those of the top sign-off. The setup figures of the other corners and of shift
+mode come out up to 1.6 ps above sign-off's (shift mode at the slow corner:
++14.888 ns in the top sign-off).
 
-The check was seen to fail on two damaged copies of the partition's files, one
-with its reference pins removed (six misses, hold down to -0.914 ns) and one
-with the helper sourced again, and on the top's current layout, which is not
-the one that the top sign-off judged.
+When the check was written, it was seen to fail on two damaged copies of the
+partition's files, one with its reference pins removed (six misses, hold down
+to -0.914 ns) and one with the helper sourced again, and on a top layout other
+than the one that the top sign-off judged.
 
 For timing across the hierarchy, the chip links ``rrc_top.v`` with
 ``rrc_group.v`` under ``u_group0`` to ``u_group3`` and reads each partition's
@@ -355,29 +378,47 @@ through their own models, it leaves out path exceptions with ``-through`` or
 ``-to``, so it can be tighter than the netlist, and it covers function mode
 only. Shift mode needs the netlist, the parasitics and the shift constraints.
 
-The hand-off check of this note ran ``make views-rrc_top`` on the netlist,
-parasitics and DEF that the top sign-off exported, with the constraints of
-commit af8012b. The GDS was not copied in that run, because the layout had
-already been replaced.
+The views of release 1.0 were written in the release run,
+``views-rrc_group`` after the partition sign-off and ``views-rrc_top`` after the
+top sign-off. Both hand-off checks passed with 40 items each.
 
 Signed off and open
 -------------------
 
-Both levels pass the sign-off command on the frozen RTL: SIGNOFF PASS for
-``rrc_group`` (28 checks) and ``rrc_top`` (30 checks), DRC and LVS included,
-both modes at the slow and fast corners (top and partition sign-off). The top's
-setup slack is +0.243 ns at the slow corner and its hold slack +0.098 ns at
-the fast corner.
+Both levels pass the sign-off command in the release run: SIGNOFF PASS for
+``rrc_group`` (29 checks) and ``rrc_top`` (30 checks), DRC and LVS included,
+both modes at the slow, typical and fast corners (top and partition sign-off).
+The top's setup slack is +0.194 ns at the slow corner and its hold slack
++0.077 ns at the fast corner, and the partition's are +1.004 ns and +0.106 ns.
+The eight project checks and the floorplan checks of both levels pass on the
+same layouts, among them flat timing across the hierarchy in both modes
+(function mode: setup +0.047 ns at the slow corner, hold +0.027 ns at the fast
+corner). The release bars were applied afterwards by a separate
+``signoff run --release`` of each level on the same build, with the verdicts
+listed under *Runs*.
 
 Open:
 
-* The figures of this note that come from the 43% layout must be taken again
-  from the 50% layouts, whose sign-off and flat timing pass (README).
+* Release 1.0 keeps the restart miss of run record *Restart after a long rx
+  reset*. An rx reset of one group longer than about 512 samples, asserted
+  while the other groups measure, can leave the read halted for good, against
+  the interface's section *Faults*. The RTL was changed after the release, and
+  the change is not yet signed off. A lone vector during an rx reset also
+  leaves ``EB_STATUS.dropped`` clear, against the same section.
 * The abstract blocks TopMetal2 over the whole outline (see *Routing layers*).
+* Neither level's DRC checked metal density, and the layout holds only filler
+  cells, no metal fill. Density and fill over the block are left to the chip.
 * The timing models of the top are estimates, and the chip has no model of
   shift mode.
-* The views of this note must be written again from the release's layouts and
-  sign-off runs, together with *North pins of rrc_top*.
+* The function-mode reset bound across the hierarchy holds by +0.047 ns only
+  (see *Resets*).
+* The layout's last stage ran again when the views were written, after the top
+  sign-off, so ``rrc_top.gds`` was written anew from the same final DEF. The
+  top's ``signoff run --release`` read that file and passed DRC and LVS on it,
+  but the kit's extra DRC rules ran only on the earlier write in the release
+  run's top sign-off. Two writes of that DEF in two builds differ in nothing
+  but the dates of 562 structures (record-by-record comparison). Why the make
+  rules start the last stage again is not yet found.
 
 Runs
 ----
@@ -387,12 +428,23 @@ Runs
 
    * - run
      - what it is
-   * - top sign-off, partition sign-off
-     - the sign-off command on each level of the frozen RTL on commit 4a45034
-       (*Sign-off of the frozen RTL*), with the figures of its report
+   * - release run
+     - ``make signoff`` from a clean checkout at commit 58e4c63, which builds
+       both levels, signs them off and runs the checks below (run record
+       *Release 1.0*)
+   * - partition sign-off, top sign-off
+     - the sign-off command on each level in the release run, with the figures
+       of its report
    * - clock-tree check, flat-timing check, scan-shift check
-     - ``make clock-tree``, ``make flat-timing`` and ``make scan-shift`` on
-       those layouts (*Sign-off of the frozen RTL*, Project checks)
+     - ``make clock-tree``, ``make flat-timing`` and ``make scan-shift`` in the
+       release run, with the other checks of ``make own-checks`` (latency,
+       four-state, utilization, gray-buses, speed-extreme) and
+       ``make check-floorplan-rrc_group check-floorplan-rrc_top``, all passing
    * - hand-off check
-     - ``make views-rrc_top`` on the top sign-off's netlist and parasitics, with
-       the constraints of commit af8012b
+     - ``make views-rrc_group`` and ``make views-rrc_top`` in the release run,
+       on each level's sign-off netlist and parasitics
+   * - release bars
+     - ``signoff run --release`` of ``rrc_group`` and then of ``rrc_top`` on the
+       release run's build: SIGNOFF PASS for ``rrc_group`` (30 checks) and
+       ``rrc_top`` (31 checks). Its DRC leaves out the kit's extra rules for a
+       design of over 10,000 cells.

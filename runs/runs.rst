@@ -210,6 +210,15 @@ for the top.
      - 0
      - 575,460 (cells only)
      - ``top_at_half.rst``
+   * - release 1.0 (commit 58e4c63), both levels from a clean checkout
+     - finish, views
+     - +1.004 / +0.194 (sign-off)
+     - 0
+     - +0.106 / +0.077 (sign-off)
+     - 0
+     - 0
+     - 561,092 / 575,460 (cells only)
+     - ``release_1_0.rst``
 
 Top runs 1 to 6 give slack after the clock trees, since they stop at global
 route. Sign-off figures are in ``partition_to_gds.rst`` and
