@@ -106,7 +106,7 @@
     "plusargs": [
       "+test=workload",
       "+test=rate_overrun",
-      "+test=stall_overrun",
+      "+test=stall_overrun,lead_sweep",
       "+test=resets,row_restart",
       "+test=reset_sweep,long_reset",
       "+test=marks",
