@@ -9,9 +9,12 @@ filler_placement $fill_cells
 global_connect
 check_placement
 
-# The stage's own database is a copy of the final one.
+# The stage's own database is the final one, written first: make compares the
+# stage's database with its input stamp and with the final files, and a copy
+# would keep the source's time cut to the whole second, older than the stamp
+# when the stage ends within the second that it started.
+write_db $build_dir/finish.odb
 save_stage final
-file copy -force $build_dir/final.odb $build_dir/finish.odb
 
 # GDS
 # The cells, SRAMs and partitions are merged from their own GDS by KLayout.
