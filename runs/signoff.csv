@@ -18,16 +18,16 @@ rrc_group,wire_length_um,2.23023e+06
 rrc_top,bench_cycles,7759
 rrc_top,bench_samples_per_cycle,32
 rrc_top,bench_samples_per_ready_cycle,32
-rrc_top,cell_area_um2,575459
+rrc_top,cell_area_um2,589865
 rrc_top,core_area_um2,8.57938e+06
 rrc_top,die_area_um2,8.69981e+06
-rrc_top,excepted_endpoints,38
+rrc_top,excepted_endpoints,40
 rrc_top,exceptions,6
-rrc_top,hold_slack_ns,0.077277
+rrc_top,hold_slack_ns,0.071433
 rrc_top,max_delays_ns,5
 rrc_top,period_ns,8.68
-rrc_top,power_mw,208.447
-rrc_top,setup_slack_ns,0.193615
-rrc_top,synth_cells,23277
-rrc_top,timed_endpoints,27526
-rrc_top,wire_length_um,5.02045e+06
+rrc_top,power_mw,208.996
+rrc_top,setup_slack_ns,0.253507
+rrc_top,synth_cells,23195
+rrc_top,timed_endpoints,27527
+rrc_top,wire_length_um,4.99639e+06
