@@ -231,9 +231,7 @@ BLOCK_LIBS_rrc_top = $(VIEWS)/rrc_group.$(1).lib
 view_dir  = $(VIEW_ROOT)/$(1)/views
 view_work = $(VIEW_ROOT)/$(1)/views_work
 
-# Sign-off times with the platform's cell Liberty, an earlier revision than the
-# kit's with other pin capacitances, so the views take the same.
-corner_libs = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(CELL_CORNER_$(2)).lib \
+corner_libs = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$(CELL_CORNER_$(2)).lib \
 	$(foreach macro,$(MACROS_$(1)),$(SRAM_DIR)/lib/$(macro)_$(SRAM_CORNER_$(2)).lib) $(call BLOCK_LIBS_$(1),$(2))
 level_lefs  = $(TECH_LEF) $(CELL_LEF) $(call macro_lefs,$(1)) $(BLOCK_LEFS_$(1))
 

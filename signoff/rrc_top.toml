@@ -21,6 +21,26 @@ sdc = ["constraints/rrc_top.func.sdc"]
 name = "shift"
 sdc = ["constraints/rrc_top.shift.sdc"]
 
+# CORNERS
+# Timed with the kit's cell Liberty, the files that synthesis, the layout and
+# the partition's views read. The flow platform's copies are an earlier
+# revision with other tables and pin capacitances, and gave the top up to
+# 0.2 ns more setup slack than the kit's on the same layout.
+[[corner]]
+name = "slow_1p08V_125C"
+role = "slow"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+
+[[corner]]
+name = "typ_1p20V_25C"
+role = "typical"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+role = "fast"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
+
 # PORT BUDGETS
 # The tester gets 40% of a chain's period at the top's scan pins, and every port
 # 40% of the shift period (design plan, Partition port budgets).
