@@ -369,10 +369,14 @@ Faults
 * Elastic-buffer overflow (a vector arrives with the buffer full; the vector
   is dropped) and underflow (a read of an empty buffer, which the design never
   makes) set sticky ``EB_STATUS`` bits.
-* Deskew overrun: a vector would overwrite a sample that some track of its group
-  still needs. The vector and every later one is not written until the group
-  starts again (counted in ``DROP_COUNT``\ *g*), and ``EB_STATUS.overrun``\ *g*
-  is set.
+* Deskew overrun: a row of eight vectors (write indices 8\ *k* to
+  8\ *k* + 7) would overwrite a word that the read window of some track of its
+  group has not yet loaded. Each track keeps 512 samples in the deskew buffer
+  beyond the up to three words of its window, so a read that lags the next
+  word on ``det_data`` by 512 samples or less never overruns. The row and
+  every later vector are not written until the group starts again (counted in
+  ``DROP_COUNT``\ *g*), and ``EB_STATUS.overrun``\ *g* is set once the row's
+  last vector has arrived.
 * A group stops delivering when its rx side is in reset or it has overrun, and
   the tracker falls behind when the read lags by more than one codeword. Read
   control then ends the read as for a new command (words already on
