@@ -577,7 +577,7 @@ Top
   in a region at the west end, 300 um wide, above merge SRAM 0.
 * Each rx pin of the north edge is straight above the partition pin that its
   buffer feeds (Metal4). ``make north-pins`` writes their order west to east into
-  ``doc/north_pins.rst`` from the final layout (``flow/north_pins.tcl``).
+  *North pins of rrc_top* from the final layout (``flow/north_pins.tcl``).
 * ``core_clk`` is on Metal4 at the south edge centre, between the history
   SRAMs. The south edge carries, on TopMetal1 at 6.56 um, the 64 bits of
   ``det_data`` of each group with the group's eight scan ports under its merge

@@ -71,4 +71,4 @@ levels was not run.
 
 Setup after the clock stage is +0.688 ns slow and +2.722 ns fast in func mode,
 and hold +0.156 and +0.100 ns. Shift-mode hold misses by 0.550 ns on the rx
-bus (see ``top_global_route.rst``).
+bus (see the run record *Top global route*).
