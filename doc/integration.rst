@@ -11,8 +11,9 @@ reedbuck-rrc*. This note covers what the chip needs to place, route, power,
 clock and time the block.
 
 Every figure here names the run it comes from, listed under *Runs* at the end.
-All of them come from the release run of release 1.0, one ``make signoff`` from
-a clean checkout at commit 58e4c63.
+All of them come from the release run of release 1.1, one ``make signoff`` from
+a clean checkout at commit ccbf614, whose design files release 1.1 (commit
+7ed66c1) holds unchanged.
 
 Outline and pins
 ----------------
@@ -62,8 +63,8 @@ group's 67 rx pins sit straight above the partition pins that they feed, with
 bus. The partitions stand in group order, so the four buses appear west to east
 in head-group order. Every north pin with its position and partition is listed
 in *North pins of rrc_top*, which is written from the final layout by
-``make north-pins``. The table in the repository was written from a DEF with
-the same checksum as the release run's.
+``make north-pins``. The table in the repository was written from the release
+run's final DEF.
 
 The south edge carries the 64 ``det_data`` bits of each group together with the
 group's eight scan ports under that group's merge SRAM, and the detector,
@@ -80,7 +81,7 @@ Routing layers
 
 Inside the block, signals are routed on Metal2 to TopMetal1 at the top and on
 Metal2 to Metal5 in the partitions. Clocks stay on Metal2 to Metal5. TopMetal2
-carries only the supply straps (top sign-off: 122,784 um of routed wire on
+carries only the supply straps (top sign-off: 120,166 um of routed wire on
 TopMetal1 and none on TopMetal2).
 
 The abstract blocks every layer from Metal1 to TopMetal2 over the whole
@@ -106,11 +107,11 @@ short of both die edges, so abutment does not reach it, and it is part of the
 pin in the abstract. The straps drop through the top's TopMetal1 straps to the
 partitions' TopMetal1 supply pins and to the SRAMs' Metal5 straps.
 
-Static IR drop is 0.139% in the top (top sign-off) and 0.118% in the
+Static IR drop is 0.106% in the top (top sign-off) and 0.119% in the
 partition (partition sign-off), against shares of 1.0% and 2.0% of the 3%
-budget per rail. The block draws 208.4 mW in function mode at the typical
+budget per rail. The block draws 210.4 mW in function mode at the typical
 corner with the activity of the testbench run ``workload`` (top sign-off),
-where each partition counts with the 41.4 mW of its own sign-off. Glitch power
+where each partition counts with the 41.7 mW of its own sign-off. Glitch power
 is left out, since the activity comes from a simulation without cell delays.
 
 Clocks
@@ -123,26 +124,27 @@ at the north pins.
 
 The port budgets of ``core_clk`` and ``cfg_clk`` count from the mean clock
 arrival at the block's own registers, so the chip balances its launching and
-capturing registers to these insertion delays. Inside the block the two mean
-arrivals differ by 0.017 ns at the slow corner and by 0.053 ns at the fast
-corner, so the two clocks must also arrive edge-aligned at the pins.
+capturing registers to these insertion delays. Inside the block the mean
+arrival of ``cfg_clk`` is 0.257 ns later than that of ``core_clk`` at the slow
+corner and 0.017 ns later at the fast corner, and the two clocks must arrive
+edge-aligned at the pins.
 
 .. list-table::
    :header-rows: 1
 
    * - clock
      - period (ns)
-     - mean arrival at the top's registers, slow / typ / fast (ns)
+     - mean arrival at the top's port registers, slow / typ / fast (ns)
      - latest arrival and skew over the whole block, slow / fast (ns)
    * - ``core_clk``
      - 8.68
-     - 2.778 / 1.764 / 1.191 (top sign-off)
-     - 3.189 and 0.494 / 1.493 and 0.319 (clock-tree check)
+     - 2.955 / 1.897 / 1.295 (top sign-off)
+     - 3.372 and 0.448 / 1.547 and 0.283 (clock-tree check)
    * - ``cfg_clk``
      - 17.36
-     - 2.795 / 1.723 / 1.138 (top sign-off)
-     - not measured; every ``cfg_clk`` register of the top within 0.164 ns
-       of the mean (top sign-off)
+     - 3.212 / 1.981 / 1.312 (top sign-off)
+     - not measured; each of the 150 ``cfg_clk`` port registers within
+       0.248 ns of the mean at the slow corner (top sign-off)
    * - ``rx_clk0`` to ``rx_clk3``
      - 10.0 (runs 58 to 100 MHz)
      - no register of the top; 1.147 / 0.747 / 0.516 from the partition pin
@@ -194,10 +196,10 @@ flops straight from the pins and are timed as inputs of the shift clocks, with
 recovery and removal at the flops.
 
 Each level takes the whole 5.0 ns bound of function mode from its own pins.
-Across the hierarchy the path from ``core_rst_n`` to the reset synchronizer of
-``u_group3`` therefore meets the top's bound by only +0.047 ns at the slow
-corner (flat-timing check), and it passes only because that synchronizer stands
-near its partition pin.
+Across the hierarchy the paths from ``core_rst_n`` to the partitions' reset
+synchronizers meet the top's bound by 0.83 ns or more at the slow corner
+(flat-timing check). That margin rests on the layout of the top's reset
+buffers, not on a budget shared between the levels.
 
 Scan
 ----
@@ -304,22 +306,24 @@ figures of the hand-off check, in ns:
      - setup, slow
      - hold, fast
    * - func, source constraints
-     - +0.194
-     - +0.077
+     - +0.040
+     - +0.034
    * - func, written constraints
-     - +0.194
-     - +0.077
+     - +0.040
+     - +0.034
    * - shift, source constraints
-     - +14.889
-     - +0.077
+     - +15.623
+     - +0.034
    * - shift, written constraints
-     - +14.889
-     - +0.077
+     - +15.623
+     - +0.034
 
-Every hold figure and the function-mode setup figure at the slow corner equal
-those of the top sign-off. The setup figures of the other corners and of shift
-mode come out up to 1.6 ps above sign-off's (shift mode at the slow corner:
-+14.888 ns in the top sign-off).
+The function-mode figures at the slow corner equal those of the top sign-off.
+At the typical and fast corners and in shift mode the plain STA comes out up
+to 4.7 ps above sign-off, on setup and on hold (fast hold: +0.030 ns in the
+top sign-off, on an input path from ``retry_data``). The cause of that
+difference between the two timers was not traced, and the chip should take
+sign-off's figures.
 
 When the check was written, it was seen to fail on two damaged copies of the
 partition's files, one with its reference pins removed (six misses, hold down
@@ -378,7 +382,7 @@ through their own models, it leaves out path exceptions with ``-through`` or
 ``-to``, so it can be tighter than the netlist, and it covers function mode
 only. Shift mode needs the netlist, the parasitics and the shift constraints.
 
-The views of release 1.0 were written in the release run,
+The views of release 1.1 were written in the release run,
 ``views-rrc_group`` after the partition sign-off and ``views-rrc_top`` after the
 top sign-off. Both hand-off checks passed with 40 items each.
 
@@ -386,39 +390,29 @@ Signed off and open
 -------------------
 
 Both levels pass the sign-off command in the release run: SIGNOFF PASS for
-``rrc_group`` (29 checks) and ``rrc_top`` (30 checks), DRC and LVS included,
-both modes at the slow, typical and fast corners (top and partition sign-off).
-The top's setup slack is +0.194 ns at the slow corner and its hold slack
-+0.077 ns at the fast corner, and the partition's are +1.004 ns and +0.106 ns.
-The eight project checks and the floorplan checks of both levels pass on the
-same layouts, among them flat timing across the hierarchy in both modes
-(function mode: setup +0.047 ns at the slow corner, hold +0.027 ns at the fast
-corner). The release bars were applied afterwards by a separate
-``signoff run --release`` of each level on the same build, with the verdicts
-listed under *Runs*.
+``rrc_group`` (29 checks) and ``rrc_top`` (30 checks), DRC and LVS
+included, both modes at the slow, typical and fast corners (top and
+partition sign-off). The top's setup slack is +0.040 ns at the slow corner
+and its hold slack +0.030 ns at the fast corner, and the partition's are
++0.871 ns and +0.087 ns. The eight project
+checks and the floorplan checks of both levels pass on the same layouts,
+among them flat timing across the hierarchy in both modes (function mode:
+setup +0.036 ns at the slow corner, hold +0.054 ns at the fast corner). The
+release bars were applied afterwards by a separate ``signoff run --release``
+of each level on the same build, with the verdicts listed under *Runs*.
 
 Open:
 
-* Release 1.0 keeps the restart miss of run record *Restart after a long rx
-  reset*. An rx reset of one group longer than about 512 samples, asserted
-  while the other groups measure, can leave the read halted for good, against
-  the interface's section *Faults*. The RTL was changed after the release, and
-  the change is not yet signed off. A lone vector during an rx reset also
-  leaves ``EB_STATUS.dropped`` clear, against the same section.
+* A lone vector during an rx reset leaves ``EB_STATUS.dropped`` clear,
+  against the interface's section *Faults*.
 * The abstract blocks TopMetal2 over the whole outline (see *Routing layers*).
 * Neither level's DRC checked metal density, and the layout holds only filler
   cells, no metal fill. Density and fill over the block are left to the chip.
 * The timing models of the top are estimates, and the chip has no model of
   shift mode.
-* The function-mode reset bound across the hierarchy holds by +0.047 ns only
-  (see *Resets*).
-* The layout's last stage ran again when the views were written, after the top
-  sign-off, so ``rrc_top.gds`` was written anew from the same final DEF. The
-  top's ``signoff run --release`` read that file and passed DRC and LVS on it,
-  but the kit's extra DRC rules ran only on the earlier write in the release
-  run's top sign-off. Two writes of that DEF in two builds differ in nothing
-  but the dates of 562 structures (record-by-record comparison). Why the make
-  rules start the last stage again is not yet found.
+* The top's margins are thin: setup +0.040 ns, on a path inside the top from
+  the register file's filter setting to tracker group 0, and hold +0.030 ns
+  on ``retry_data`` at the fast corner.
 
 Runs
 ----
@@ -429,9 +423,9 @@ Runs
    * - run
      - what it is
    * - release run
-     - ``make signoff`` from a clean checkout at commit 58e4c63, which builds
+     - ``make signoff`` from a clean checkout at commit ccbf614, which builds
        both levels, signs them off and runs the checks below (run record
-       *Release 1.0*)
+       *Release 1.1*)
    * - partition sign-off, top sign-off
      - the sign-off command on each level in the release run, with the figures
        of its report
@@ -445,6 +439,7 @@ Runs
        on each level's sign-off netlist and parasitics
    * - release bars
      - ``signoff run --release`` of ``rrc_group`` and then of ``rrc_top`` on the
-       release run's build: SIGNOFF PASS for ``rrc_group`` (30 checks) and
-       ``rrc_top`` (31 checks). Its DRC leaves out the kit's extra rules for a
-       design of over 10,000 cells.
+       release run's build, with the record of commit 7ed66c1: SIGNOFF PASS for ``rrc_group`` (30
+       checks) and ``rrc_top`` (31 checks), the lock and the record included.
+       Its DRC leaves out the kit's extra rules for a design of over 10,000
+       cells.

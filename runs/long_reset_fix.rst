@@ -70,4 +70,24 @@ with ``reset_sweep``. In the two-state simulator the changed RTL passed
 ``reset_sweep`` with seeds 2 to 9 (40 of 40). On the frozen RTL ``long_reset``
 failed with seeds 1 to 9 and the other four passed.
 
-Layout and sign-off of the changed top are in the run record *Release 1.0*.
+Mutant 21
+---------
+
+The first sign-off run of the partition with the change, in a clean
+``make signoff`` of commit 6d3bf31, failed on mutants: 25 of 30 caught against
+the bar of 85%. The new survivor was mutant 21, in which lane 1 of group 0's
+deskew adds the inverse of its landing strobe to its fill count. It had been
+caught by ``stall_overrun`` only, through the windows placed while the read was
+halted, which the change no longer places. The fill count matters only when a
+lane is alone at its deskew limit, since any other lane reaching the limit
+first overruns the whole group before a wrong word leaves. The directed run
+``lead_sweep`` (testbench README) makes lane 1 of group 0 lead every other
+track and stalls the read twelve times past that lane's limit. On a hand copy
+of the mutant it fails with 153 wrong words (two-state) and 175 (four-state)
+in its pairing with ``stall_overrun``, and it passes on the RTL.
+
+Sign-off of the change
+----------------------
+
+The change is part of release 1.1. Its clean ``make signoff`` and release
+runs, with the verdicts of both levels, are in the run record *Release 1.1*.

@@ -28,7 +28,7 @@ for the top.
      - 0
      - 0
      - 897,389
-     - ``partition_to_gds.rst`` (port buffers)
+     - *Partition from placement to GDS* (port buffers)
    * - partition 2, port buffers
      - finish
      - +1.077
@@ -37,7 +37,7 @@ for the top.
      - 0
      - 0
      - not recorded
-     - ``partition_to_gds.rst`` (shift-mode resets)
+     - *Partition from placement to GDS* (shift-mode resets)
    * - partition 3, both modes timed
      - finish, views
      - +1.038
@@ -46,7 +46,7 @@ for the top.
      - 0
      - 0
      - 899,254
-     - ``partition_to_gds.rst``
+     - *Partition from placement to GDS*
    * - partition 4, current RTL (``EQ_TAPS`` = 2)
      - finish, views
      - +1.152
@@ -55,7 +55,7 @@ for the top.
      - 0
      - 0
      - 855,545
-     - ``partition_to_gds.rst``
+     - *Partition from placement to GDS*
    * - top 1
      - global route
      - +0.061
@@ -64,7 +64,7 @@ for the top.
      - 316
      - not run
      - 7,608,504
-     - ``top_global_route.rst``
+     - *Top global route*
    * - top 2, density margin 0.10
      - global route
      - -0.167
@@ -73,7 +73,7 @@ for the top.
      - 4,641
      - not run
      - not taken
-     - ``top_global_route.rst``
+     - *Top global route*
    * - top 3, density margin 0.45
      - global route
      - -0.497
@@ -82,7 +82,7 @@ for the top.
      - 153
      - not run
      - not taken
-     - ``top_global_route.rst``
+     - *Top global route*
    * - top 4, balance loop alternating
      - global route
      - +0.271
@@ -91,7 +91,7 @@ for the top.
      - 531
      - not run
      - not taken
-     - ``top_clock_tree.rst``
+     - *Top clock trees*
    * - top 5, buffers on the rx bus
      - global route
      - +0.315
@@ -100,7 +100,7 @@ for the top.
      - 50,227
      - not run
      - 7,645,525
-     - ``top_global_route.rst``
+     - *Top global route*
    * - top 6, rx bus untouched
      - global route
      - +0.315
@@ -109,7 +109,7 @@ for the top.
      - 302
      - not run
      - 7,645,525
-     - ``top_global_route.rst``
+     - *Top global route*
    * - top 7, utilization 0.43
      - finish
      - -0.431
@@ -118,7 +118,7 @@ for the top.
      - 0
      - 0
      - 7,672,837
-     - ``top_global_route.rst``
+     - *Top global route*
    * - top 8, current RTL
      - finish
      - +0.151
@@ -127,7 +127,7 @@ for the top.
      - 0
      - 0
      - 7,358,249
-     - ``top_global_route.rst``
+     - *Top global route*
    * - partition 5, debugged RTL, six status bits
      - finish, views
      - +1.043 (sign-off)
@@ -136,7 +136,7 @@ for the top.
      - 0
      - 0
      - 556,800 (cells only)
-     - ``final_layout.rst``
+     - *Last layout of the session*
    * - top 9, rx band, debugged RTL
      - finish
      - -0.557 (sign-off)
@@ -145,7 +145,7 @@ for the top.
      - 0
      - 0
      - 577,730 (cells only)
-     - ``final_layout.rst``
+     - *Last layout of the session*
 
    * - partition 6, eco stage, frozen RTL
      - finish, views
@@ -155,7 +155,7 @@ for the top.
      - 0
      - 0
      - 562,128 (cells only)
-     - ``frozen_signoff.rst``
+     - *Sign-off of the frozen RTL*
    * - top 10, routability-driven, eco stage, frozen RTL
      - finish
      - +0.243 (sign-off)
@@ -164,7 +164,7 @@ for the top.
      - 0
      - 0
      - 565,231 (cells only)
-     - ``frozen_signoff.rst``
+     - *Sign-off of the frozen RTL*
    * - top trial, utilization 0.50
      - global route
      - not reached
@@ -173,7 +173,7 @@ for the top.
      - failed (GRT-0116)
      - not run
      - not taken
-     - ``frozen_signoff.rst``
+     - *Sign-off of the frozen RTL*
    * - top trials, 0.50, tracker regions through the repairs
      - detailed placement
      - not reached
@@ -182,7 +182,7 @@ for the top.
      - not reached
      - not run
      - not taken
-     - ``top_at_half.rst`` (DPL-0036)
+     - *Top at 50% utilization* (DPL-0036)
    * - top trial, 0.50, tracker regions with shared fan-in
      - global route
      - -12.482 (global route)
@@ -191,7 +191,7 @@ for the top.
      - 0 edges short of free tracks
      - not run
      - not taken
-     - ``top_at_half.rst``
+     - *Top at 50% utilization*
    * - partition 7, shift-mode resets as tester inputs
      - finish, views
      - +1.004 (sign-off)
@@ -200,7 +200,7 @@ for the top.
      - 0
      - 0
      - 561,092 (cells only)
-     - ``top_at_half.rst``
+     - *Top at 50% utilization*
    * - top 11, floorplan from the data flow, utilization 0.50
      - finish
      - +0.194 (sign-off)
@@ -209,7 +209,7 @@ for the top.
      - 0
      - 0
      - 575,460 (cells only)
-     - ``top_at_half.rst``
+     - *Top at 50% utilization*
    * - release 1.0 (commit 58e4c63), both levels from a clean checkout
      - finish, views
      - +1.004 / +0.194 (sign-off)
@@ -218,11 +218,21 @@ for the top.
      - 0
      - 0
      - 561,092 / 575,460 (cells only)
-     - ``release_1_0.rst``
+     - *Release 1.0*
+   * - release 1.1 (commit 7ed66c1), both levels from a clean checkout,
+       timed on the kit's Liberty
+     - finish, views
+     - +0.871 / +0.040 (sign-off)
+     - 0
+     - +0.087 / +0.030 (sign-off)
+     - 0
+     - 0
+     - 561,092 / 589,865 (cells only)
+     - *Release 1.1*
 
 Top runs 1 to 6 give slack after the clock trees, since they stop at global
-route. Sign-off figures are in ``partition_to_gds.rst`` and
-``top_global_route.rst``.
+route. Sign-off figures are in *Partition from placement to GDS* and
+*Top global route*.
 
 Top with the rx band
 --------------------
