@@ -7,6 +7,8 @@ re-equalizes each track, optionally merges a reread with a stored first read,
 and sends 32 aligned samples per core cycle to the detector. This note gives
 what is seen at the ports and in the registers of ``rrc_top`` and of the
 partition ``rrc_group``. Everything that verification needs is stated here once.
+It describes release 1.2; the section Release 1.1 lists where that release
+differs.
 
 Terms
 -----
@@ -243,7 +245,10 @@ Codeword 0 of a read is set by the group's first reference mark after the
 start (see Starting a read): *G*\ :sub:`g`\ (0) is its time and
 *O*\ :sub:`t`\ (0) is the track's seeded offset. For *j* >= 1 the prediction
 is *P* = *G*\ :sub:`g`\ (*j* - 1) + *S*. A mark of the group belongs to codeword
-*j* when its time lies within *P* - ``MARK_WINDOW`` to *P* + ``MARK_WINDOW``;
+*j* when its time lies within *P* + *W*\ :sub:`g` - ``MARK_WINDOW`` to
+*P* + *W*\ :sub:`g` + ``MARK_WINDOW``, where *W*\ :sub:`g` is the group's window
+offset (signed, 9 bits, see Reference move), which is 0 until the group's
+reference lane first changes;
 the first such mark of each track counts, and other marks are ignored. With *R*
 the reference lane's mark time (if it has one) and *m* a track's mark time::
 
@@ -260,7 +265,8 @@ of every track's measurement, a time shift common to a whole group moves only
 *G*, and a lost reference mark moves the prediction on by one codeword.
 
 The measurement of codeword *j* of a group is complete when every lane has its
-mark for *j* or when the group's write index has passed *P* + ``MARK_WINDOW``.
+mark for *j* or when the group's write index has passed
+*P* + *W*\ :sub:`g` + ``MARK_WINDOW``.
 The block never reads codeword *j* of any track before the measurements of
 codeword *j* of all four groups are complete. ``BOUNDARY_WAITS`` counts the
 cycles in which the read was held for that reason alone.
@@ -268,13 +274,90 @@ cycles in which the read was held for that reason alone.
 An offset update is in the partition within 20 core cycles of the mark's last
 sample reaching the rx pins. The latency budget and its stages are in the plan.
 
+Reference move
+~~~~~~~~~~~~~~
+
+A dead reference head would leave its group without reference marks, so
+the reference moves to another lane of the group once it has missed
+``REF_MISS_LIMIT`` times in a row (register ``REF_MOVE``; 0 never moves).
+
+Each group keeps a miss count *M*\ :sub:`g` and, for every lane, a run count
+*K*\ :sub:`t`, both from 0 to 15 (they saturate). A read start and
+``core_rst_n`` clear both. A reference mark and an applied reference change
+clear *M*\ :sub:`g`. A resynchronization clears neither.
+
+* While the group measures, each codeword whose measurement completes is
+  counted. *M*\ :sub:`g` is incremented if the reference lane has no mark for
+  it and cleared otherwise. *K*\ :sub:`t` is incremented for a lane that has a
+  mark for it and cleared for one that has not.
+* While the group acquires (from a read start or a resynchronization until its
+  reference mark), the write indices are cut into periods of *S*, starting at
+  multiples of *S*, and each mark belongs to the period of its time. A period
+  in which some lane marked is counted when the first mark of a later period
+  arrives: *M*\ :sub:`g` is incremented, since the reference lane did not mark
+  in it, and *K*\ :sub:`t` follows whether lane *t* marked in it. Periods with
+  no mark are not counted. As for the reference mark, only marks from samples
+  that reach the core after the start count (see Starting a read).
+
+After each counted codeword or period with ``REF_MISS_LIMIT`` = *L* > 0 and
+*M*\ :sub:`g` >= *L*, the candidates are the lanes other than the reference
+lane with *K*\ :sub:`t` >= *L*, that is, the lanes that marked in each of the
+last *L* counted codewords or periods. With no candidate nothing changes and
+the counting goes on. Otherwise, with *lo* and *hi* the least and greatest of
+the group's eight offsets *O*\ :sub:`t` (the reference lane's 0 included), the
+new reference lane *b* is the candidate with the least
+\|2 *O*\ :sub:`b` - (*lo* + *hi*)\|, ties going to the lowest lane. This keeps
+the new reference near the middle of the group, and a lane whose marks have
+come and gone is never chosen.
+
+A reference change to lane *b*, made by a move or by the host through
+``REF``, rebases the group::
+
+    O_t = clamp_9(O_t - O_b)     for every lane (so O_b = 0)
+    W_g = clamp_9(W_g - O_b)
+    G_g = G_g + O_b              (while the group measures)
+
+Every aligned start *B*\ :sub:`t` = *G*\ :sub:`g` + *O*\ :sub:`t` + 1 is unchanged
+except where the clamp acts, and the mark window keeps its place, so no lane
+falls out of it because the reference changed. The clamp can act only where
+two offsets of the group lie more than 255 apart, which a measured group
+reaches only with ``MARK_WINDOW`` of 64 or more. When the change is applied
+depends on what the group is doing:
+
+* Measuring (from its first reference mark of a read until the read ends):
+  the change is applied between codeword *j* and codeword *j* + 1, after the
+  offsets *O*\ :sub:`t`\ (*j*) are final. A move decided at codeword *j* is
+  applied there, with the offsets *O*\ :sub:`t`\ (*j*). The measurement of
+  *j* + 1 then uses *P* = *G*\ :sub:`g`\ (*j*) + *O*\ :sub:`b`\ (*j*) + *S* and
+  lane *b* as its reference. The partition receives the rebased offsets of all
+  eight lanes as one ordinary transfer. A host change that reaches the group
+  before the measurement of codeword *j* is complete is applied after *j*; one
+  that reaches it later is applied after *j* or after *j* + 1.
+* Acquiring: the change is applied at once to the seeded or kept offsets, and
+  the group then acquires on lane *b*. After a move it takes the first mark of
+  lane *b* whose time is at least 4 later than that of the mark that completed
+  the count. After a host change it takes a mark of lane *b* that reaches the
+  core after the change.
+* Idle (no read since reset or since the read ended): the change is applied at
+  once to the kept offsets.
+* If a read ends (a command or a fault) before a held change is applied, the
+  change is applied as the group starts to acquire, and a move that was
+  decided but not yet applied is dropped.
+
+A move sets ``STATUS.ref_moved``\ *g* and increments ``MOVE_COUNT``; a host
+change does neither. A host change and a move applied at the same point: the
+host's lane is taken and the move is dropped. ``REF_LANE``\ *g* reads the lane
+in force, and a held host change shows there once it is applied.
+
 Offset history
 ~~~~~~~~~~~~~~
 
 A data set is 2^\ ``DS_SHIFT`` codewords, numbered by det_index >>
 ``DS_SHIFT``. When a read's output crosses from data set *d* into the next, the
 32 offsets *O*\ :sub:`t` used for the last codeword of *d* are stored in history
-slot *d* mod 16, which becomes valid. History slots are cleared to not valid by
+slot *d* mod 16, which becomes valid, together with the reference lane of each
+group that those offsets are measured against. A reference change is applied
+only between codewords, so a slot never mixes offsets from both sides of one. History slots are cleared to not valid by
 ``core_rst_n`` only. Group terms are never stored.
 
 Starting a read
@@ -285,7 +368,11 @@ block then ends any read in progress (words already on ``det_data`` are still
 sent), flushes every group's read side, and sets every track's offset to the
 offsets of history slot ``HIST`` if ``SEED`` is 1 and that slot is valid, to 0
 if ``SEED`` is 1 and it is not, and leaves the offsets as they are if ``SEED``
-is 0. Each group then waits for its next reference mark, taken from samples
+is 0. A seed is rebased onto the lane in force: with *s* the lane stored for
+the group and *c* the lane in force when the read starts, lane *t* is seeded
+with clamp_9(*O*\ :sub:`t` - *O*\ :sub:`c`) from the slot's offsets, which is
+the slot's offset itself when *s* = *c*, since *O*\ :sub:`s` = 0. A reference
+change that reaches the group while the seed loads is applied after it. Each group then waits for its next reference mark, taken from samples
 that reach the core after the command; the read's first output word comes once
 all four groups have one and the data is buffered. The formatter sends the
 command before the first sync mark of the reread reaches the block.
@@ -385,8 +472,11 @@ Faults
   its next reference mark from samples reaching the core after the fault has
   cleared, offsets are kept, and det_index continues from the codeword after
   the last one started.
-* A vector that arrives while the group's buffer is held in reset is dropped and
-  sets ``EB_STATUS.dropped``\ *g*.
+* A vector that arrives while the group's core side is in reset
+  (``core_rst_n`` alone) or in the restart hold after either reset, until the
+  group runs again (see Resets), is dropped and sets ``EB_STATUS.dropped``\ *g*.
+  A vector during the group's own ``rx_rst_n``\ *g* is ignored and counts
+  nothing, since the receive side behind that port is in reset.
 
 Resets
 ------
@@ -412,7 +502,8 @@ Resets
    * - ``rx_rst_n``\ *g*
      - 3 cycles of ``rx_clk``\ *g* (51.7 ns at 58 MHz)
      - group *g*'s receive side, its elastic buffer, transpose and write index
-     - ``rx_valid``\ *g* ignored; the running read ends (Faults)
+     - ``rx_valid``\ *g* ignored, and a vector then sets no status; the
+       running read ends (Faults)
 
 Each reset asserts at once and releases on its clock's edge through a reset
 synchronizer. The elastic buffer of a group starts only when both of its sides
@@ -466,8 +557,9 @@ Values after ``core_rst_n`` are given as reset.
      - ``REF``
      - RW
      - 0x0000_0000
-     - [2:0] ``REF_LANE0``, [6:4] ``REF_LANE1``, [10:8] ``REF_LANE2``, [14:12]
-       ``REF_LANE3``
+     - for group *g*, [4\ *g* + 2:4\ *g*] ``REF_LANE``\ *g*: reads the lane in
+       force; written only with [4\ *g* + 3] = 1, the group's update bit
+       (reads 0). See Reference move.
    * - 0x014
      - ``COEF_COMMIT``
      - RW
@@ -479,7 +571,8 @@ Values after ``core_rst_n`` are given as reset.
      - RO / W1C
      - 0
      - [0] ``read_running`` (RO), [1] ``coef_taken`` (W1C), [2] ``resync`` (W1C),
-       [3] ``waiting`` (RO: a read is starting)
+       [3] ``waiting`` (RO: a read is starting), [4 + *g*] ``ref_moved``\ *g*
+       (W1C: group *g*'s reference moved)
    * - 0x01C
      - ``EB_STATUS``
      - W1C
@@ -517,6 +610,17 @@ Values after ``core_rst_n`` are given as reset.
      - W
      - 
      - writing 1 to bit 0 clears every count register
+   * - 0x044
+     - ``REF_MOVE``
+     - RW
+     - 0x0000_0004
+     - [3:0] ``REF_MISS_LIMIT``: misses in a row that move a reference (0:
+       never)
+   * - 0x048
+     - ``MOVE_COUNT``
+     - RO
+     - 0
+     - [15:0] reference moves over all groups (saturates)
    * - 0x100 + 4\ *t*
      - ``COEF``\ *t*
      - RW
@@ -550,6 +654,32 @@ Where requests meet
   other is free.
 * A register write reaches the core logic exactly once, in the ``core_clk``
   cycle after the ``cfg_clk`` edge that completes it.
+* A ``REF`` write changes only the groups whose update bit it sets in an
+  enabled byte, so a stale copy of ``REF`` written back whole, or a byte write
+  for another group, leaves a moved reference alone. Two host changes of one
+  group before either is applied: the later one is applied.
+* A host change and a move of the same group: see Reference move. A host change
+  of one group in the cycle in which another group moves: each group takes its
+  own.
+* A ``REF_MOVE`` write during a read takes effect from the next counted codeword
+  or period.
+
+Release 1.1
+-----------
+
+Release 1.1 differs from the above in these points only:
+
+* There is no reference move, no ``REF_MOVE``, ``MOVE_COUNT`` or
+  ``STATUS.ref_moved``, and *W*\ :sub:`g` is always 0. A dead reference head
+  leaves a running read on window time-outs, and a read that starts with one
+  never starts: the group stays in acquisition and the block resynchronizes
+  until the host writes ``REF``.
+* ``REF`` has no update bits. A write sets every group's lane in its enabled
+  bytes and takes effect at once, without a rebase: the new reference lane's
+  offset reads as 0 and the other offsets stay against the old lane.
+* History slots hold no reference lane, and a seed is not rebased.
+* The interface note of release 1.1 also said in *Faults* that a vector during
+  the group's rx reset sets ``EB_STATUS.dropped``\ *g*; its design never did.
 
 Partition rrc_group
 -------------------
