@@ -231,6 +231,13 @@ BLOCK_LIBS_rrc_top = $(VIEWS)/rrc_group.$(1).lib
 view_dir  = $(VIEW_ROOT)/$(1)/views
 view_work = $(VIEW_ROOT)/$(1)/views_work
 
+# The top's views come from the layout and sign-off run named by VIEW_TOP:
+# release 1.2's views are those of the ECO layout (make views-eco).
+VIEW_TOP   ?= rrc_top
+view_level  = $(if $(filter rrc_top,$(1)),$(VIEW_TOP),$(1))
+layout_dir  = $(BUILD)/$(call view_level,$(1))
+signoff_dir = $(BUILD)/signoff/$(call view_level,$(1))
+
 corner_libs = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$(CELL_CORNER_$(2)).lib \
 	$(foreach macro,$(MACROS_$(1)),$(SRAM_DIR)/lib/$(macro)_$(SRAM_CORNER_$(2)).lib) $(call BLOCK_LIBS_$(1),$(2))
 level_lefs  = $(TECH_LEF) $(CELL_LEF) $(call macro_lefs,$(1)) $(BLOCK_LEFS_$(1))
@@ -256,7 +263,7 @@ count_view_items = grep -E '  (pass|FAIL)$$' $(1); \
 # The netlist and parasitics come from the sign-off run and the rest from the
 # layout, so the layout must be the one that sign-off exported.
 # $(call check_view_layout,LEVEL)
-check_view_layout = if cmp -s $(BUILD)/$(1)/$(FINAL_STAGE).def $(BUILD)/signoff/$(1)/layout/final.def; then \
+check_view_layout = if cmp -s $(call layout_dir,$(1))/$(FINAL_STAGE).def $(call signoff_dir,$(1))/layout/final.def; then \
 	  echo "$(1) layout is the one that sign-off judged  pass"; passed=$$((passed + 1)); \
 	else echo "$(1) layout differs from the one that sign-off judged  FAIL"; failed=$$((failed + 1)); fi;
 
@@ -286,16 +293,16 @@ views-$(1): $(call view_files,$(1)) FORCE
 	echo "views $(1): $$$$passed passed, $$$$failed failed"; \
 	test $$$$failed -eq 0 -a $$$$passed -gt 0
 
-$(call view_dir,$(1))/$(1).gds: $(BUILD)/$(1)/$(FINAL_STAGE).gds
+$(call view_dir,$(1))/$(1).gds: $(call layout_dir,$(1))/$(FINAL_STAGE).gds
 	mkdir -p $$(@D) && cp $$< $$@
 
-$(call view_dir,$(1))/$(1).v: $(BUILD)/signoff/$(1)/layout/final.v
+$(call view_dir,$(1))/$(1).v: $(call signoff_dir,$(1))/layout/final.v
 	mkdir -p $$(@D) && cp $$< $$@
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_views,$(level))))
 
 define view_parasitics
-$(call view_dir,$(1))/$(1).$(2).spef: $(BUILD)/signoff/$(1)/parasitics/$(CELL_CORNER_$(2)).spef
+$(call view_dir,$(1))/$(1).$(2).spef: $(call signoff_dir,$(1))/parasitics/$(CELL_CORNER_$(2)).spef
 	mkdir -p $$(@D) && cp $$< $$@
 endef
 $(foreach level,$(LEVELS),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_parasitics,$(level),$(corner)))))
@@ -333,7 +340,7 @@ $(foreach view,lef $(foreach corner,$(VIEW_CORNERS),$(corner).lib),$(call view_d
 endif
 
 define level_abstract
-$(call view_dir,$(1))/$(1).lef: $(BUILD)/$(1)/$(FINAL_STAGE).def
+$(call view_dir,$(1))/$(1).lef: $(call layout_dir,$(1))/$(FINAL_STAGE).def
 	mkdir -p $$(@D) $(call view_work,$(1))
 	printf '%s\n' $(foreach lef,$(call level_lefs,$(1)),'read_lef $(lef)') 'read_def $$<' \
 		'write_abstract_lef -bloat_occupied_layers $$@' | $(call run_view_router,$(call view_work,$(1))/abstract.log)
@@ -344,7 +351,7 @@ $(foreach level,$(filter-out $(PARTITION),$(LEVELS)),$(eval $(call level_abstrac
 # constraints at that corner, without the input drivers, which the level above
 # counts at its own pins.
 define view_model
-$(call view_dir,$(1))/$(1).$(2).lib: $(BUILD)/$(1)/$(FINAL_STAGE).def $(call view_dir,$(1))/$(1).func.$(2).sdc \
+$(call view_dir,$(1))/$(1).$(2).lib: $(call layout_dir,$(1))/$(FINAL_STAGE).def $(call view_dir,$(1))/$(1).func.$(2).sdc \
 		$(call view_dir,$(1))/$(1).$(2).spef $(call BLOCK_LIBS_$(1),$(2))
 	mkdir -p $(call view_work,$(1))
 	sed '/^set_driving_cell/d' $(call view_dir,$(1))/$(1).func.$(2).sdc > $(call view_work,$(1))/model.$(2).sdc

@@ -4,6 +4,12 @@
 CHECKS_DIR = $(BUILD)/checks
 FAULT ?=
 
+# The top that the checks judge: its design file and its layout folder under
+# the build, which is also the name of its sign-off run. The partition is
+# always rrc_group.
+CHECK_DESIGN ?= rrc_top
+CHECK_TOP    ?= rrc_top
+
 .PHONY: own-checks latency four-state scan-shift utilization clock-tree gray-buses flat-timing
 
 # The layout checks take STAGE of each level, or else its latest stage.
@@ -45,7 +51,7 @@ LATENCY_RUNS  = 58:8 58:5 100:8 100:5
 
 latency: FORCE
 	@rm -rf $(LATENCY_DIR) && mkdir -p $(LATENCY_DIR)
-	@$(call planted,$(LATENCY_DIR)/design,$(call design_files,rrc_top),$(LATENCY_DIR)/design.f)
+	@$(call planted,$(LATENCY_DIR)/design,$(call design_files,$(CHECK_DESIGN)),$(LATENCY_DIR)/design.f)
 	@printf '%s\n' $(SIM_CELL_MODELS) $(SIM_MACRO_MODELS) > $(LATENCY_DIR)/four_state.f
 	@printf '%s\n' $(TWO_STATE_CELL_MODELS) $(SIM_MACRO_MODELS) > $(LATENCY_DIR)/two_state.f
 	@for list in four_state two_state; do \
@@ -77,7 +83,7 @@ FOUR_STATE_TOP   = rrc_four_state_tb
 
 four-state: FORCE
 	@rm -rf $(FOUR_STATE_DIR) && mkdir -p $(FOUR_STATE_DIR)
-	@$(call planted,$(FOUR_STATE_DIR)/design,$(call design_files,rrc_top),$(FOUR_STATE_DIR)/design.f)
+	@$(call planted,$(FOUR_STATE_DIR)/design,$(call design_files,$(CHECK_DESIGN)),$(FOUR_STATE_DIR)/design.f)
 	@printf '%s\n' $(SIM_CELL_MODELS) $(SIM_MACRO_MODELS) > $(FOUR_STATE_DIR)/simulator.f
 	@cat $(FOUR_STATE_DIR)/design.f >> $(FOUR_STATE_DIR)/simulator.f
 	@echo $(FOUR_STATE_BENCH) >> $(FOUR_STATE_DIR)/simulator.f
@@ -105,11 +111,12 @@ SCAN_JUDGE_rrc_top   = --chains $(SCAN_DIR)/rrc_top.chains --netlist $(SCAN_DIR)
 scan-shift: FORCE
 	@rm -rf $(SCAN_DIR) && mkdir -p $(SCAN_DIR)/netlists
 	@for level in $(LAYOUT_LEVELS); do \
-	  case $$level in rrc_group) stage=$(call check_stage,rrc_group);; *) stage=$(call check_stage,rrc_top);; esac; \
-	  test -f "$(BUILD)/$$level/$$stage.v" || { echo "FAIL: $$level has no netlist at stage $${stage:-any}"; exit 1; }; \
-	  echo "$$level: $(BUILD)/$$level/$$stage.v"; \
-	  python3 tests/scan_shift/prepare_netlist.py $(BUILD)/$$level/$$stage.v $(SCAN_DIR)/netlists/$$level.v || exit 1; \
-	  cp $(BUILD)/$$level/scan_chains.txt $(SCAN_DIR)/$$level.chains || exit 1; \
+	  case $$level in rrc_group) dir=rrc_group; stage=$(call check_stage,rrc_group);; \
+	    *) dir=$(CHECK_TOP); stage=$(call check_stage,$(CHECK_TOP));; esac; \
+	  test -f "$(BUILD)/$$dir/$$stage.v" || { echo "FAIL: $$level has no netlist at stage $${stage:-any}"; exit 1; }; \
+	  echo "$$level: $(BUILD)/$$dir/$$stage.v"; \
+	  python3 tests/scan_shift/prepare_netlist.py $(BUILD)/$$dir/$$stage.v $(SCAN_DIR)/netlists/$$level.v || exit 1; \
+	  cp $(BUILD)/$$dir/scan_chains.txt $(SCAN_DIR)/$$level.chains || exit 1; \
 	done
 	@$(call planted,$(SCAN_DIR)/design,$(foreach level,$(LAYOUT_LEVELS),$(SCAN_DIR)/netlists/$(level).v),$(SCAN_DIR)/design.f)
 	@sed -i 's|$(SCAN_DIR)/netlists/|$(SCAN_DIR)/design/|' $(SCAN_DIR)/design.f
@@ -143,6 +150,7 @@ scan-shift: FORCE
 # run has made one, else the router's extraction of a routed stage, else the
 # router's estimate from the placement.
 FLAT_DIR     = $(CHECKS_DIR)/parasitics
+CHECK_LEVELS = rrc_group $(CHECK_TOP)
 FLAT_CORNERS = slow fast
 TREE_STAGES  = cts route final
 
@@ -162,13 +170,14 @@ check_fault = $(if $(FAULT),$(or $(wildcard $(FAULT)/$(1).tcl),$(error $(FAULT) 
 # level that has no extraction.
 flat_inputs = mkdir -p $(FLAT_DIR) && \
 	for level in $(LAYOUT_LEVELS); do \
-	  case $$level in rrc_group) stage=$(call check_stage,rrc_group);; *) stage=$(call check_stage,rrc_top);; esac; \
-	  test -f "$(BUILD)/$$level/$$stage.odb" || { echo "FAIL: $$level has no layout at stage $${stage:-any}"; exit 1; }; \
-	  echo "$$level: $(BUILD)/$$level/$$stage"; \
+	  case $$level in rrc_group) dir=rrc_group; stage=$(call check_stage,rrc_group);; \
+	    *) dir=$(CHECK_TOP); stage=$(call check_stage,$(CHECK_TOP));; esac; \
+	  test -f "$(BUILD)/$$dir/$$stage.odb" || { echo "FAIL: $$level has no layout at stage $${stage:-any}"; exit 1; }; \
+	  echo "$$level: $(BUILD)/$$dir/$$stage"; \
 	  if ! echo " $(TREE_STAGES) " | grep -q " $$stage "; then \
 	    echo "FAIL: $$level has no clock tree at $$stage"; exit 1; fi; \
 	done && \
-	$(foreach level,$(LAYOUT_LEVELS),$(if $(or $(call signoff_spef,$(level),slow),$(call routed,$(level))),,\
+	$(foreach level,$(CHECK_LEVELS),$(if $(or $(call signoff_spef,$(level),slow),$(call routed,$(level))),,\
 	  DATABASE=$(BUILD)/$(level)/$(call check_stage,$(level)).odb RC_SCRIPT=$(PLATFORM_DIR)/setRC.tcl \
 	  SPEF=$(FLAT_DIR)/$(level).estimate.spef LIBERTY="$(call flat_liberty,slow)" \
 	  $(call check_router,tests/common/estimate_parasitics.tcl,$(FLAT_DIR)/$(level).estimate.log) || \
@@ -176,8 +185,8 @@ flat_inputs = mkdir -p $(FLAT_DIR) && \
 
 # $(call flat_env,CHECK,MODE,CORNER)
 flat_env = CHECK_DIR=$(CHECKS_DIR)/$(1) MODE=$(2) CORNER=$(3) LIBERTY="$(call flat_liberty,$(3))" \
-	TOP_NETLIST=$(call flat_netlist,rrc_top,$(3)) TOP_SPEF=$(call flat_spef,rrc_top,$(3)) \
-	TOP_PARASITICS="$(call flat_source,rrc_top,$(3))" \
+	TOP_NETLIST=$(call flat_netlist,$(CHECK_TOP),$(3)) TOP_SPEF=$(call flat_spef,$(CHECK_TOP),$(3)) \
+	TOP_PARASITICS="$(call flat_source,$(CHECK_TOP),$(3))" \
 	PARTITION_NETLIST=$(call flat_netlist,rrc_group,$(3)) PARTITION_SPEF=$(call flat_spef,rrc_group,$(3)) \
 	PARTITION_PARASITICS="$(call flat_source,rrc_group,$(3))" FAULT_SCRIPT=$(call check_fault,$(1))
 
@@ -206,7 +215,7 @@ flat-timing: FORCE
 # written only from a run without a fault.
 GRAY_DIR    = $(CHECKS_DIR)/gray_buses
 GRAY_RECORD = runs/gray_buses.rst
-gray_inputs = $(foreach level,$(LAYOUT_LEVELS),$(if $(and $(call signoff_spef,$(level),$(1)),$(wildcard $(BUILD)/signoff/$(level)/layout/final.v)),,$(level)))
+gray_inputs = $(foreach level,$(CHECK_LEVELS),$(if $(and $(call signoff_spef,$(level),$(1)),$(wildcard $(BUILD)/signoff/$(level)/layout/final.v)),,$(level)))
 
 .PHONY: gray-buses-record
 
@@ -236,6 +245,10 @@ gray-buses-record: FORCE
 	exit $$status
 
 # UTILIZATION AND CHANNELS
+# The targets hold at detailed placement, which an ECO of the top leaves as it
+# was; the final layout of CHECK_TOP is reported.
+level_dir = $(if $(filter rrc_top,$(1)),$(CHECK_TOP),$(1))
+
 utilization: FORCE
 	@rm -rf $(CHECKS_DIR)/utilization && mkdir -p $(CHECKS_DIR)/utilization
 	@passed=0; failed=0; \
@@ -246,8 +259,8 @@ utilization: FORCE
 	  $(call check_router,tests/utilization/utilization.tcl,$$log); \
 	  grep -E '^fault:|^$(level): |  (pass|FAIL)$$' $$log; \
 	  $(call tally,$$log,: [0-9]+ passed, [0-9]+ failed$$); \
-	  if test -f $(BUILD)/$(level)/$(call check_stage,$(level)).odb; then \
-	    LEVEL=$(level) DATABASE=$(BUILD)/$(level)/$(call check_stage,$(level)).odb REPORT_ONLY=1 \
+	  if test -f $(BUILD)/$(call level_dir,$(level))/$(call check_stage,$(call level_dir,$(level))).odb; then \
+	    LEVEL=$(level) DATABASE=$(BUILD)/$(call level_dir,$(level))/$(call check_stage,$(call level_dir,$(level))).odb REPORT_ONLY=1 \
 	    $(call check_router,tests/utilization/utilization.tcl,$$log.reported) && grep 'not judged' $$log.reported; fi;) \
 	echo "utilization: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0 -a $$passed -gt 0
@@ -277,8 +290,9 @@ SPEED_RUNS    ?= 58,100,100,58 100,58,58,100 58,58,100,100
 SPEED_PERIOD  ?= $(BENCH_PERIOD)
 SPEED_LIMIT    = 50000
 SPEED_TIMEOUT  = 1800
-SPEED_BENCH    = $(filter-out tb/rrc_tb.sv,$(shell jq -r '.bench.files[]' designs/rrc_top.json)) $(SPEED_FILE)
-SPEED_NETLIST_rrc_top   = $(firstword $(wildcard $(BUILD)/rrc_top/final.v $(BUILD)/signoff/rrc_top/layout/final.v))
+SPEED_BENCH    = $(filter-out %tb/rrc_tb.sv,$(shell jq -r '.bench.files[]' designs/$(CHECK_DESIGN).json)) \
+	$(dir $(firstword $(filter %tb/rrc_tb.sv,$(shell jq -r '.bench.files[]' designs/$(CHECK_DESIGN).json))))$(notdir $(SPEED_FILE))
+SPEED_NETLIST_rrc_top   = $(firstword $(wildcard $(BUILD)/$(CHECK_TOP)/final.v $(BUILD)/signoff/$(CHECK_TOP)/layout/final.v))
 SPEED_NETLIST_rrc_group = $(firstword $(wildcard $(BUILD)/rrc_group/final.v $(BUILD)/signoff/rrc_group/layout/final.v))
 SPEED_NETLISTS = $(SPEED_NETLIST_rrc_group) $(SPEED_NETLIST_rrc_top)
 SPEED_INPUTS   = $(SPEED_BENCH) $(SIM_CELL_MODELS) $(TWO_STATE_CELL_MODELS) $(SIM_MACRO_MODELS) $(CELL_LIB) \
@@ -294,7 +308,7 @@ speed-extreme: $(SPEED_DIR)/passed
 	@cat $(SPEED_DIR)/speed_extreme.txt
 
 $(SPEED_DIR)/rtl.sha: FORCE
-	@$(call write_stamp,$(call design_files,rrc_top) $(SPEED_INPUTS),$(FAULT) $(SPEED_TOOLS))
+	@$(call write_stamp,$(call design_files,$(CHECK_DESIGN)) $(SPEED_INPUTS),$(FAULT) $(SPEED_TOOLS))
 
 $(SPEED_DIR)/netlist.sha: FORCE $(SPEED_NETLISTS)
 	@test -n "$(SPEED_NETLIST_rrc_top)" -a -n "$(SPEED_NETLIST_rrc_group)" || \
@@ -304,7 +318,7 @@ $(SPEED_DIR)/netlist.sha: FORCE $(SPEED_NETLISTS)
 # RTL bench
 $(SPEED_DIR)/rtl/bench: $(SPEED_DIR)/rtl.sha
 	@rm -f $(SPEED_DIR)/passed $(SPEED_DIR)/speed_extreme.txt
-	@$(call planted,$(SPEED_DIR)/rtl_design,$(call design_files,rrc_top),$(SPEED_DIR)/rtl_design.f)
+	@$(call planted,$(SPEED_DIR)/rtl_design,$(call design_files,$(CHECK_DESIGN)),$(SPEED_DIR)/rtl_design.f)
 	@printf '%s\n' $(TWO_STATE_CELL_MODELS) $(SIM_MACRO_MODELS) > $(SPEED_DIR)/rtl_two_state.f
 	@printf '%s\n' $(SIM_CELL_MODELS) $(SIM_MACRO_MODELS) > $(SPEED_DIR)/rtl_four_state.f
 	@for list in two_state four_state; do \
