@@ -284,10 +284,13 @@ the reference moves to another lane of the group once it has missed
 Each group keeps a miss count *M*\ :sub:`g` and, for every lane, a run count
 *K*\ :sub:`t`, both from 0 to 15 (they saturate). A read start and
 ``core_rst_n`` clear both. A reference mark and an applied reference change
-clear *M*\ :sub:`g`. A resynchronization clears neither.
+clear *M*\ :sub:`g`. A resynchronization clears neither, so a group that
+acquires when the read ends in a fault goes on counting, and the read may end
+in lag faults several times before the group's move lets it start.
 
-* While the group measures, each codeword whose measurement completes is
-  counted. *M*\ :sub:`g` is incremented if the reference lane has no mark for
+* While the group measures, each codeword *j* >= 1 whose measurement
+  completes is counted. Codeword 0 is set by the reference mark itself and is
+  not counted. *M*\ :sub:`g` is incremented if the reference lane has no mark for
   it and cleared otherwise. *K*\ :sub:`t` is incremented for a lane that has a
   mark for it and cleared for one that has not.
 * While the group acquires (from a read start or a resynchronization until its
@@ -297,7 +300,9 @@ clear *M*\ :sub:`g`. A resynchronization clears neither.
   arrives: *M*\ :sub:`g` is incremented, since the reference lane did not mark
   in it, and *K*\ :sub:`t` follows whether lane *t* marked in it. Periods with
   no mark are not counted. As for the reference mark, only marks from samples
-  that reach the core after the start count (see Starting a read).
+  that reach the core after the start count (see Starting a read). Counted
+  periods do not count in ``MISS_COUNT``, which counts measured codewords
+  without a reference mark only.
 
 After each counted codeword or period with ``REF_MISS_LIMIT`` = *L* > 0 and
 *M*\ :sub:`g` >= *L*, the candidates are the lanes other than the reference
@@ -311,7 +316,8 @@ the new reference near the middle of the group, and a lane whose marks have
 come and gone is never chosen.
 
 A reference change to lane *b*, made by a move or by the host through
-``REF``, rebases the group::
+``REF``, rebases the group (a host change to the lane already in force is a
+change too, which rebases by 0 and clears *M*\ :sub:`g`)::
 
     O_t = clamp_9(O_t - O_b)     for every lane (so O_b = 0)
     W_g = clamp_9(W_g - O_b)
@@ -321,7 +327,8 @@ Every aligned start *B*\ :sub:`t` = *G*\ :sub:`g` + *O*\ :sub:`t` + 1 is unchang
 except where the clamp acts, and the mark window keeps its place, so no lane
 falls out of it because the reference changed. The clamp can act only where
 two offsets of the group lie more than 255 apart, which a measured group
-reaches only with ``MARK_WINDOW`` of 64 or more. When the change is applied
+reaches only with ``MARK_WINDOW`` of 64 or more and a lane whose marks have
+stopped. When the change is applied
 depends on what the group is doing:
 
 * Measuring (from its first reference mark of a read until the read ends):
@@ -341,8 +348,10 @@ depends on what the group is doing:
 * Idle (no read since reset or since the read ended): the change is applied at
   once to the kept offsets.
 * If a read ends (a command or a fault) before a held change is applied, the
-  change is applied as the group starts to acquire, and a move that was
-  decided but not yet applied is dropped.
+  change is applied as the group starts to acquire. A move decided at
+  codeword *j* is applied before the measurement of *j* + 1 begins, unless the
+  read ends first, which can happen only within 24 vectors of the completion
+  of *j*; such a move is dropped.
 
 A move sets ``STATUS.ref_moved``\ *g* and increments ``MOVE_COUNT``; a host
 change does neither. A host change and a move applied at the same point: the
