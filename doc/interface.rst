@@ -254,12 +254,16 @@ the reference lane's mark time (if it has one) and *m* a track's mark time::
 
     e_ref   = R - P, or 0 if the reference lane has no mark for codeword j
     G_g(j)  = P + e_ref
-    d_t     = clamp_9((m - P) - e_ref)
+    d_t     = wrap_9((m - P) - e_ref)
     O_t(j)  = O_t(j-1) + ((d_t - O_t(j-1)) >>> FILTER_SHIFT)   (track with a mark)
     O_t(j)  = O_t(j-1)                                        (track without one)
 
-clamp_9 limits to -256 .. 255, and the sum is kept to 9 bits by the same
-clamp. ``MARK_WINDOW`` must be less than *S* / 2 - 8. A missed reference mark counts in ``MISS_COUNT``. Because each track is
+wrap_9 keeps the low 9 bits as a signed value, which leaves the difference as
+it is while ``MARK_WINDOW`` + \|*W*\ :sub:`g`\| < 256, and always while
+*W*\ :sub:`g` = 0. The new offset lies between *O*\ :sub:`t`\ (*j* - 1) and
+*d*\ :sub:`t`, so it needs no clamp. ``MARK_WINDOW`` must be less than
+*S* / 2 - 8, and less than *S* / 2 - 12 while ``REF_MISS_LIMIT`` is not 0.
+A missed reference mark counts in ``MISS_COUNT``. Because each track is
 measured against the prediction and the reference's own deviation is taken out
 of every track's measurement, a time shift common to a whole group moves only
 *G*, and a lost reference mark moves the prediction on by one codeword.
@@ -323,7 +327,8 @@ change too, which rebases by 0 and clears *M*\ :sub:`g`)::
     W_g = clamp_9(W_g - O_b)
     G_g = G_g + O_b              (while the group measures)
 
-Every aligned start *B*\ :sub:`t` = *G*\ :sub:`g` + *O*\ :sub:`t` + 1 is unchanged
+where clamp_9 limits to -256 .. 255. Every aligned start
+*B*\ :sub:`t` = *G*\ :sub:`g` + *O*\ :sub:`t` + 1 is unchanged
 except where the clamp acts, and the mark window keeps its place, so no lane
 falls out of it because the reference changed. The clamp can act only where
 two offsets of the group lie more than 255 apart, which a measured group
@@ -342,7 +347,7 @@ depends on what the group is doing:
   that reaches it later is applied after *j* or after *j* + 1.
 * Acquiring: the change is applied at once to the seeded or kept offsets, and
   the group then acquires on lane *b*. After a move it takes the first mark of
-  lane *b* whose time is at least 4 later than that of the mark that completed
+  lane *b* whose time is at least 16 later than that of the mark that completed
   the count. After a host change it takes a mark of lane *b* that reaches the
   core after the change.
 * Idle (no read since reset or since the read ended): the change is applied at
