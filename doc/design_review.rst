@@ -175,3 +175,77 @@ Second review
      - The core takes each write in exactly one core cycle, by a ``cfg_clk``
        phase register, and the partitions receive one-cycle pulses.
      - ``coefficients``
+
+Release 1.2 review
+------------------
+
+The plan for the automatic reference move was reviewed once more, with the
+requirements, the plan, and the released interface note and RTL. The faults
+below were fixed in the plan and the interface note before the patch was
+written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The reference head of group 1 is dead when a READ arrives. The group
+       stays in acquisition, since only a reference mark ends it, so no
+       codeword is measured and a miss count of codewords never moves. The
+       read never starts, and the block resynchronizes about every 1.2 us.
+     - high
+     - The miss count also runs while the group acquires, over periods of
+       *S* samples in which other lanes marked and the reference did not. At
+       the limit the group acquires on the chosen lane.
+     - ``ref_death`` (dead mid-read, and from the command on with SEED 0
+       and SEED 1), ``ref_resync`` (dead after a resynchronization),
+       ``moves_together``
+   * - E2
+     - ``MARK_WINDOW`` 16 and lanes at -13 to +13 around lane 4. Head 4 dies
+       and the move takes lane 5 (+5), so the window spans -11 to +21 in the
+       old terms and lane 0 is never measured again. A new reference whose
+       filtered offset still lags by 6 samples steps every lane by 6.
+     - medium
+     - A window offset per group keeps the window in place through a move.
+       The new lane is chosen among the lanes that marked in each of the last
+       ``REF_MISS_LIMIT`` codewords, nearest the middle of the group's
+       offsets.
+     - ``spread``
+   * - E3
+     - A host ``REF`` write applied at once, after lane 0 has marked with an
+       error of 18 samples: lanes 0 and 5 step by 12 samples because the old
+       lane's reference error stays. A write within four cycles of a codeword
+       start splits a history store across the change, and a later seed
+       starts the group 12 samples off.
+     - medium
+     - A host change is held per group and applied at the group's next
+       commit like a move, or at once while the group is idle or acquiring.
+       A change is never applied inside a history store.
+     - ``host_sweep``, ``host_acquire``, ``change_counts``
+   * - E4
+     - Group 0 moves to lane 1, and the host then sets group 1 with a byte
+       write of its old copy of ``REF``, which also writes ``REF_LANE0`` = 0
+       and sends group 0 back to the dead lane. A driver that rewrites ``REF``
+       before every retry undoes every move, and a whole-word write of
+       ``WINDOW`` would clear a limit kept there.
+     - medium
+     - An update bit per group in ``REF``, ``REF_LANE`` reads the lane in
+       force, and ``REF_MISS_LIMIT`` has its own register ``REF_MOVE``.
+     - ``stale_ref``
+   * - E5
+     - The final top database has no tracker regions, since they guide
+       global placement only, so placing the new logic in them with the rest
+       locked repeats a known legalization failure. A rebase multiplexer ahead
+       of ``skew_offset_q`` costs about 0.27 ns on the worst path (+0.040 ns),
+       and added clock gates are not covered by an exception for added flops.
+     - medium
+     - The free sites around each tracker group are counted first and the
+       new cells are legalized there. The filter setting is registered in
+       each group and the rebase has a cycle of its own. Added clock gates
+       are listed in the ``[frozen]`` exceptions.
+     - run record *Release 1.2 ECO*

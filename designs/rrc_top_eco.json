@@ -1,0 +1,144 @@
+{
+  "top": "rrc_top",
+  "files": [
+    "rtl/rrc_clock_gate.sv",
+    "rtl/rrc_sync.sv",
+    "rtl/rrc_reset_sync.sv",
+    "rtl/rrc_sram_2p_512x32.sv",
+    "build/rrc_top_eco/src/rtl/rrc_sram_1p_256x32.sv",
+    "build/rrc_top_eco/src/rtl/rrc_sram_1p_512x64.sv",
+    "rtl/rrc_elastic_buffer.sv",
+    "rtl/rrc_sync_mark.sv",
+    "rtl/rrc_transpose.sv",
+    "rtl/rrc_deskew_window.sv",
+    "rtl/rrc_deskew.sv",
+    "rtl/rrc_equalizer.sv",
+    "rtl/rrc_group.sv",
+    "build/rrc_top_eco/src/rtl/rrc_skew_group.sv",
+    "build/rrc_top_eco/src/rtl/rrc_skew_history.sv",
+    "build/rrc_top_eco/src/rtl/rrc_skew_tracker.sv",
+    "build/rrc_top_eco/src/rtl/rrc_read_control.sv",
+    "build/rrc_top_eco/src/rtl/rrc_merge_slice.sv",
+    "build/rrc_top_eco/src/rtl/rrc_merge.sv",
+    "build/rrc_top_eco/src/rtl/rrc_retry_cmd.sv",
+    "build/rrc_top_eco/src/rtl/rrc_det_out.sv",
+    "build/rrc_top_eco/src/rtl/rrc_axi_regs.sv",
+    "build/rrc_top_eco/src/rtl/rrc_core_regs.sv",
+    "build/rrc_top_eco/src/rtl/rrc_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 8.68,
+      "target_ns": 8.68
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 17.36,
+      "target_ns": 17.36
+    },
+    {
+      "port": "rx_clk0",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "rx_clk1",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "rx_clk2",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "rx_clk3",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst_n0",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst_n1",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst_n2",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst_n3",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "rrc_tb",
+    "files": [
+      "build/rrc_top_eco/src/model/rrc_model.sv",
+      "build/rrc_top_eco/src/tb/rrc_tb_pkg.sv",
+      "build/rrc_top_eco/src/tb/rrc_harness.sv",
+      "build/rrc_top_eco/src/tb/rrc_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=rate_overrun,dropped",
+      "+test=stall_overrun,lead_sweep",
+      "+test=resets,row_restart,host_acquire",
+      "+test=reset_sweep,long_reset",
+      "+test=marks,ref_death",
+      "+test=offsets,steps",
+      "+test=reread,host_sweep",
+      "+test=backpressure,stale_ref",
+      "+test=registers,ref_resync,change_counts",
+      "+test=coefficients,spread",
+      "+test=merge,moves_together"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "build/rrc_top_eco/src/model/rrc_model.sv",
+  "macros": [
+    "RM_IHPSG13_1P_256x32_c2_bm_bist",
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "RM_IHPSG13_2P_512x32_c2_bm_bist",
+    "rrc_group"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/rrc_top.cfg.tcl",
+    "sdc": [
+      "constraints/rrc_top.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
