@@ -1,0 +1,79 @@
+source [file join [file dirname [file normalize [info script]]] .. .. flow common.tcl]
+
+set eco_dir $build_dir
+file mkdir $eco_dir/reports
+
+# NAMES
+# Cells and nets that the ECO adds carry this prefix, so that the frozen check
+# and a reader can tell them from the release's.
+set eco_prefix eco_
+
+# AREAS
+# The tracker groups and the register files, as sign-off names their cells
+set eco_areas {
+    tracker_group_0 {u_skew_tracker.g_group\[0\].*}
+    tracker_group_1 {u_skew_tracker.g_group\[1\].*}
+    tracker_group_2 {u_skew_tracker.g_group\[2\].*}
+    tracker_group_3 {u_skew_tracker.g_group\[3\].*}
+    core_regs       {u_core_regs.*}
+    axi_regs        {u_axi_regs.*}
+}
+set eco_area_margin 10.0  ;# um around the box of an area's cells
+
+# Passes of the seed placement, and how far legalization may take a new cell
+# from its seed (um)
+set eco_seed_passes 24
+set eco_max_displacement {1000 200}
+
+# New cells go to the free sites nearest their seeds. Some thousand new
+# cells crowd the routing there: the stand-in patch's 3,760 left 2,724
+# detailed-route violations where they piled up, and release 1.2's v3 patch
+# put 13% of the die over capacity. The global placer therefore spreads the
+# new cells from their seeds to this density first, among the locked release.
+# An empty value legalizes the seeds alone.
+set eco_spread_density 0.65
+
+# A new flop or gate joins the nearest leaf net of its clock that drives
+# fewer pins than sign-off's fanout limit.
+set eco_clock_fanout 8
+
+# A pin that joins the nearest net of a buffered signal pays this much
+# distance (um) for each buffer between that net and the signal's driver.
+set eco_buffer_penalty 30.0
+set eco_macro_penalty 2000.0
+
+# A release net that feeds at least this many new pins feeds them through a
+# new buffer of this cell.
+set eco_isolate_loads 2
+set eco_isolate_master sg13g2_buf_2
+
+# Rounds of the routed repair at most
+set eco_repair_rounds 3
+
+# LOCKS
+# Legalization and repair may move only the cells that the ECO added. Every
+# placed cell of the release is locked around them and set back after.
+proc eco_lock {} {
+    set added [dict create]
+    if {[file exists $::eco_dir/reports/added_cells.txt]} {
+        set file [open $::eco_dir/reports/added_cells.txt]
+        foreach name [split [read -nonewline $file] \n] {
+            dict set added $name 1
+        }
+        close $file
+    }
+    set ::eco_locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED" || [dict exists $added [$inst getName]]} continue
+        if {[string match "$::eco_prefix*" [$inst getName]]} continue
+        $inst setPlacementStatus LOCKED
+        lappend ::eco_locked $inst
+    }
+}
+
+proc eco_unlock {} {
+    foreach inst $::eco_locked {
+        $inst setPlacementStatus PLACED
+    }
+    set ::eco_locked {}
+}
