@@ -342,9 +342,9 @@ depends on what the group is doing:
   applied there, with the offsets *O*\ :sub:`t`\ (*j*). The measurement of
   *j* + 1 then uses *P* = *G*\ :sub:`g`\ (*j*) + *O*\ :sub:`b`\ (*j*) + *S* and
   lane *b* as its reference. The partition receives the rebased offsets of all
-  eight lanes as one ordinary transfer. A host change that reaches the group
-  before the measurement of codeword *j* is complete is applied after *j*; one
-  that reaches it later is applied after *j* or after *j* + 1.
+  eight lanes as one ordinary transfer. A host change is applied after the
+  first codeword whose measurement is not complete when the change reaches
+  the group, or after the next one.
 * Acquiring: the change is applied at once to the seeded or kept offsets, and
   the group then acquires on lane *b*. After a move it takes the first mark of
   lane *b* whose time is at least 16 later than that of the mark that completed
@@ -353,10 +353,14 @@ depends on what the group is doing:
 * Idle (no read since reset or since the read ended): the change is applied at
   once to the kept offsets.
 * If a read ends (a command or a fault) before a held change is applied, the
-  change is applied as the group starts to acquire. A move decided at
+  change is applied as the group starts to acquire, after the new read's seed
+  where it has one. A move decided at
   codeword *j* is applied before the measurement of *j* + 1 begins, unless the
   read ends first, which can happen only within 24 vectors of the completion
   of *j*; such a move is dropped.
+
+*W*\ :sub:`g` is cleared by ``core_rst_n`` only, so a read start, with or
+without a seed, leaves it as it is.
 
 A move sets ``STATUS.ref_moved``\ *g* and increments ``MOVE_COUNT``; a host
 change does neither. A host change and a move applied at the same point: the
@@ -371,7 +375,9 @@ A data set is 2^\ ``DS_SHIFT`` codewords, numbered by det_index >>
 32 offsets *O*\ :sub:`t` used for the last codeword of *d* are stored in history
 slot *d* mod 16, which becomes valid, together with the reference lane of each
 group that those offsets are measured against. A reference change is applied
-only between codewords, so a slot never mixes offsets from both sides of one. History slots are cleared to not valid by
+only between codewords, so a slot never mixes offsets from both sides of one.
+A seed needs only the slot's offsets (see Starting a read), and no register
+reads the stored lanes. History slots are cleared to not valid by
 ``core_rst_n`` only. Group terms are never stored.
 
 Starting a read
