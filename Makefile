@@ -195,11 +195,11 @@ placed-rrc_group: $(BUILD)/rrc_group/detail_place.def FORCE
 
 # CI
 # The bench passes, so the mutants run in CI too, and coverage since RTL freeze.
-# Release 1.1's top has the same RTL and bench as at its release, which are
-# locked, so its mutants give way to those of release 1.2's top, whose patched
-# RTL and bench still change.
-CI_CHECKS     ?= lock,design,bench,mutants,coverage
-CI_CHECKS_TOP ?= lock,design,bench,coverage
+# Release 1.1's partition and top have the RTL and bench of their release,
+# which are locked, so their mutants give way to those of release 1.2's top,
+# whose patched RTL and bench still change.
+CI_CHECKS      ?= lock,design,bench,mutants,coverage
+CI_CHECKS_LOCK ?= lock,design,bench,coverage
 CI_STEPS = $(foreach level,$(LEVELS) rrc_top_eco,checks-$(level)) detail_place-rrc_group placed-rrc_group \
 	equivalence $(foreach level,$(LEVELS) rrc_top_eco,early-$(level)) check-floorplan-rrc_group
 
@@ -208,7 +208,7 @@ ci: FORCE
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 	  echo "== $$step"; \
-	  checks=$(CI_CHECKS); if [ $$step = checks-rrc_top ]; then checks=$(CI_CHECKS_TOP); fi; \
+	  checks=$(CI_CHECKS); case $$step in checks-rrc_group|checks-rrc_top) checks=$(CI_CHECKS_LOCK);; esac; \
 	  if $(MAKE) --no-print-directory $$step CHECKS=$$checks; then passed=$$((passed + 1)); \
 	  else echo "== $$step failed"; failed=$$((failed + 1)); fi; \
 	done; \

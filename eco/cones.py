@@ -1029,7 +1029,7 @@ def write_tcl(plan, available, path):
         items = []
         for source in available[signal]:
             if source[0] == "port":
-                items.append(f"{{port {tcl_word(source[1])} 0}}")
+                items.append(f"{{port {tcl_word(source[1])} {{}} 0}}")
             else:
                 items.append(f"{{pin {tcl_word(db_name(source[1]))} {tcl_word(source[2])} {source[3]}}}")
         lines.append(f"    {signal} {{{' '.join(items)}}}")

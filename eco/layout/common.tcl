@@ -27,11 +27,13 @@ set eco_max_displacement {1000 200}
 
 # New cells go to the free sites nearest their seeds. Some thousand new
 # cells crowd the routing there: the stand-in patch's 3,760 left 2,724
-# detailed-route violations where they piled up, and release 1.2's v3 patch
-# put 13% of the die over capacity. The global placer therefore spreads the
-# new cells from their seeds to this density first, among the locked release.
-# An empty value legalizes the seeds alone.
-set eco_spread_density 0.65
+# detailed-route violations where they piled up. The global placer therefore
+# spreads the new cells from their seeds to this density first, among the
+# locked release. On release 1.2's patch the global route's overflow grew
+# with the spread, since each new net got longer: 48,600 tracks at 0.50,
+# 40,600 at 0.65, 36,800 at 0.80 and 41,600 at 0.90. An empty value
+# legalizes the seeds alone.
+set eco_spread_density 0.80
 
 # A new flop or gate joins the nearest leaf net of its clock that drives
 # fewer pins than sign-off's fanout limit.
@@ -42,9 +44,12 @@ set eco_clock_fanout 8
 set eco_buffer_penalty 30.0
 set eco_macro_penalty 2000.0
 
-# A release net that feeds at least this many new pins feeds them through a
-# new buffer of this cell.
-set eco_isolate_loads 2
+# A release net that feeds at least this many new pins can feed them through
+# a new buffer of this cell, placed at its driver. Such a buffer's net runs
+# beside the release net it isolates, so on release 1.2's patch the 1,531
+# buffers raised the global route's overflow from 36,800 to 43,400 tracks.
+# An empty value joins every new pin to the release net itself.
+set eco_isolate_loads ""
 set eco_isolate_master sg13g2_buf_2
 
 # Rounds of the routed repair at most

@@ -349,12 +349,12 @@ foreach entry $eco_new_registers {
 }
 
 # ISOLATION
-# A release net that feeds several new pins feeds them through a buffer of
-# their own, so that the release driver, which the repair cannot size, sees
-# one more pin and a short wire. The buffer starts at the driver.
+# A release net that feeds several new pins can feed them through a buffer of
+# their own, so that the release driver sees one more pin and a short wire.
+# The buffer starts at the driver.
 set isolated 0
 dict for {name iterms} $release_loads {
-    if {[llength $iterms] < $eco_isolate_loads} continue
+    if {$eco_isolate_loads eq "" || [llength $iterms] < $eco_isolate_loads} continue
     set net [$block findNet $name]
     if {[$net getSigType] in {CLOCK POWER GROUND}} continue
     set buffer [odb::dbInst_create $block [find_master $eco_isolate_master] "${eco_prefix}isolate_$isolated"]
