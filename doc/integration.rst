@@ -414,6 +414,19 @@ Open:
   the register file's filter setting to tracker group 0, and hold +0.030 ns
   on ``retry_data`` at the fast corner.
 
+Release 1.2
+-----------
+
+Release 1.2 is not released. For the chip it changes the register map only:
+``REF`` gains a per-group update bit, ``REF_MOVE`` (0x044) and
+``MOVE_COUNT`` (0x048) are new, and ``STATUS`` gains ``ref_moved`` in bits 4
+to 7 (*Interface of reedbuck-rrc*, *Registers* and *Release 1.1*). A driver
+of release 1.1 that writes ``REF`` without the update bits changes no lane in
+release 1.2. Nothing changes at the pins, in the outline or in the power and
+clock plans, since the change is an ECO of the released top. Its ECO database
+does not route yet, so no view of release 1.2 exists, and every view and
+figure in this note is release 1.1's.
+
 Runs
 ----
 

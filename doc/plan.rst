@@ -742,3 +742,30 @@ global routing failed: 1,754 nets had to cross the 166 um between merge SRAM 2
 and partition 2, where the router counts 1,261 tracks. With the tracker groups
 held under their own partitions (section *Floorplan*, run record *Top at 50%
 utilization*) the top routes at 50%, and its outline is the one above.
+
+Release 1.2 ECO
+---------------
+
+Release 1.2 adds the automatic reference move to the top as a functional ECO
+of release 1.1's routed database. The partition, its layout and its sign-off
+stay as released. The RTL, model and bench changes are patches in ``eco/``,
+and the ECO stage brings release 1.1's final top database to the synthesis
+of the patched copy: it copies the fan-in cones of the registers whose
+function changed, reuses every release net that the patched netlist still
+has, sweeps the dead gates, and places the new cells on free sites with every
+release cell locked.
+
+The final database has no tracker regions, so the room was counted first:
+11,177 to 15,611 free sites around each tracker group (29% to 38%), 39,854
+around the register file and 14,409 around the AXI interface. The goals of
+the ECO's sign-off configuration follow from the patched synthesis, which
+grows the top by 5,711 cells: at most 7,139 cells added (a quarter more for
+the repair), no release cell moved, and slack no worse than release 1.1's
++0.040 ns setup and +0.030 ns hold. The patch registers the filter setting
+in each tracker group, which takes release 1.1's worst path out of the top.
+
+The committed patch changes 217 to 220 of each group's 296 registers, so the
+stage copies 12,595 cells, and their nets overflow the horizontal routing of
+the band above the history and merge SRAMs (run record *Release 1.2 ECO*).
+The room in cells is there; the room in tracks is not, so the patch must
+change fewer release registers.

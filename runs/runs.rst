@@ -229,6 +229,25 @@ for the top.
      - 0
      - 561,092 / 589,865 (cells only)
      - *Release 1.1*
+   * - top ECO on release 1.1's database, stand-in patch (the filter setting
+       registered in each group)
+     - finish, sign-off (nine checks)
+     - +0.101 (sign-off)
+     - 0
+     - +0.034 (sign-off)
+     - not recorded
+     - 0
+     - not recorded
+     - *Release 1.2 ECO*
+   * - top ECO of the release 1.2 patch, new cells spread to 0.80
+     - detailed route, stopped
+     - not reached
+     - not reached
+     - not reached
+     - 0 edges short (36,751 tracks over the least)
+     - 10,826
+     - 670,426 (cells only)
+     - *Release 1.2 ECO*
 
 Top runs 1 to 6 give slack after the clock trees, since they stop at global
 route. Sign-off figures are in *Partition from placement to GDS* and
