@@ -765,7 +765,7 @@ the repair), no release cell moved, and slack no worse than release 1.1's
 in each tracker group, which takes release 1.1's worst path out of the top.
 
 The committed patch changes 217 to 220 of each group's 296 registers, so the
-stage copies 12,595 cells, and their nets overflow the horizontal routing of
+stage copies 12,594 cells, and their nets overflow the horizontal routing of
 the band above the history and merge SRAMs (run record *Release 1.2 ECO*).
 The room in cells is there; the room in tracks is not, so the patch must
 change fewer release registers.

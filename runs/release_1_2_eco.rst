@@ -56,8 +56,9 @@ Most of each group's state changes function, so the ECO copies most of each
 group's logic. The edit plan (``make eco-cones``) reuses every release net
 whose structure, or proved function, the patched netlist still has: 8,490 of
 16,439 compared pins keep their structure and 4,427 more nets were proved
-equal. It still needs 12,595 new cells (11,187 copied, 1,406 inverters) and
-sweeps 6,973 release cells that nothing reads any more.
+equal. It still needs 12,594 new cells (11,188 copied, 1,406 inverters) and
+sweeps 6,972 release cells that nothing reads any more (``make eco`` at
+commit 952e112, the ECO run below).
 
 Free sites
 ----------
@@ -91,7 +92,7 @@ group and the register file were counted first (``reports/free_sites.txt``):
      - 67.7%
 
 The new cells fit: standard-cell area goes from 589,865 to 670,426 um2, 39.9%
-to 45.3% of the row area. The routing does not.
+to 45.3% of the row area, and no release cell moved. The routing does not.
 
 Mechanism on a stand-in patch
 -----------------------------
@@ -137,6 +138,9 @@ Routing the committed patch
 
 Each idea was judged at the incremental global route first. Overflow is
 counted in tracks above what the routes held, with the worst gcell's demand.
+All but the last row ran in scratch clones of commits f13eaf4 (the patches)
+and ccd50c7 (the stage), with the stage's settings changed by hand; the first
+row ran an earlier version of the RTL patch.
 
 .. list-table::
    :header-rows: 1
@@ -167,9 +171,17 @@ counted in tracks above what the routes held, with the worst gcell's demand.
      - 36,751, 213%
      - 71,802 to 10,826 violations in 920 s, then the router stopped:
        the layout does not close
+   * - the same, ``make eco`` from the committed files at commit 952e112
+       (the ECO run)
+     - 37,619, 205%, 6% of the die over capacity
+     - 76,425 to 10,947 violations in 1,194 s, 10,954 after an antenna
+       round, then the stage stopped: extraction refused the layout's 3,357
+       faults (RCX-0577)
 
-In the last attempt 53% of the violations are shorts and 46% spacing, 45%
-on Metal5, 19% on Metal2, 16% on TopMetal1 and 13% on Metal4. 60% lie at
+In the ECO run the violations left are 3,121 spacing and 1,983 shorts on
+Metal5, 1,445 shorts on Metal2, 1,039 shorts and 681 spacing on TopMetal1,
+769 shorts and 609 spacing on Metal4 and 560 spacing on Metal2. In the
+attempt before it, 60% lie at
 x = 2,600 to 3,000 um, where group 1 sits above the history SRAMs, and most
 of the rest at x = 3,400 to 4,200 um above merge SRAM 2. There the logic band
 is only 128 to 200 um tall, and it also holds ``u_core_regs``, the history

@@ -240,12 +240,13 @@ for the top.
      - not recorded
      - *Release 1.2 ECO*
    * - top ECO of the release 1.2 patch, new cells spread to 0.80
+       (``make eco`` at commit 952e112)
      - detailed route, stopped
      - not reached
      - not reached
      - not reached
-     - 0 edges short (36,751 tracks over the least)
-     - 10,826
+     - 0 edges short (37,619 tracks over the least)
+     - 10,954
      - 670,426 (cells only)
      - *Release 1.2 ECO*
 
