@@ -303,7 +303,8 @@ in lag faults several times before the group's move lets it start.
   in which some lane marked is counted when the first mark of a later period
   arrives: *M*\ :sub:`g` is incremented, since the reference lane did not mark
   in it, and *K*\ :sub:`t` follows whether lane *t* marked in it. Periods with
-  no mark are not counted. As for the reference mark, only marks from samples
+  no mark are not counted, and neither is the period that a reference mark
+  ends, even where that mark lies in a later period. As for the reference mark, only marks from samples
   that reach the core after the start count (see Starting a read). Counted
   periods do not count in ``MISS_COUNT``, which counts measured codewords
   without a reference mark only.
