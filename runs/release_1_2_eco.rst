@@ -211,10 +211,41 @@ Next
 ----
 
 The ECO needs fewer changed release registers, not other router settings. A
-patch that leaves each group's 296 registers as they are, with the rebase and
-the window offset in new registers and a multiplexer at the group's transfer
-outputs, would bring the ECO near the synthesis growth of about 5,700 cells
-instead of 12,600 copied and 7,000 swept. The other ways out give up the ECO's
-premise: re-placing the top's standard cells (release 1.1's flow routes the
-top in 95 s from clean guides) or moving SRAMs to widen the band between
+change anywhere in a register's cone costs nearly the whole cone, so the aim
+is to leave each large cone's function exactly as released. Trial forms of
+the RTL patch, each synthesized and planned by ``make eco-synth eco-registers
+eco-cones`` in a scratch copy (not committed), gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - form
+     - changed release registers
+     - cells
+     - cells the plan copies
+   * - committed patch
+     - 962
+     - 28,906
+     - 12,594
+   * - the filter setting registered on the existing net, nothing else
+     - 288
+     - 23,393
+     - 3,737
+   * - lane in force kept in the register file's ``ref_lane``, the window
+       offset applied through a measuring base for ``raw_q`` and
+       ``ref_error_q`` so that the filter's deviation stays release 1.1's,
+       measuring not blocked during a rebase, rebase beside the filter into
+       ``prior_*_q``, filter setting not registered
+     - 864
+     - 29,861
+     - 8,263
+
+The last form passed the twelve bench runs at seed 1 in the simulator, and
+six of the new runs at seeds 2 and 3, but it departs from the interface note
+where ``MARK_WINDOW`` + \|*W*\| >= 256 and it does not register the filter
+setting, whose own cone costs 3,737 cells. Its largest copied cone left is the
+rebase choice in front of ``prior_*_q`` (about 2,000 cells), which a rebase
+through the history's seed path would avoid. The other ways out give up the
+ECO's premise: re-placing the top's standard cells (release 1.1's flow routes
+the top in 95 s from clean guides) or moving SRAMs to widen the band between
 x = 1,700 and 4,400 um.
