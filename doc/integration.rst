@@ -403,8 +403,9 @@ of each level on the same build, with the verdicts listed under *Runs*.
 
 Open:
 
-* A lone vector during an rx reset leaves ``EB_STATUS.dropped`` clear,
-  against the interface's section *Faults*.
+* A lone vector during an rx reset leaves ``EB_STATUS.dropped`` clear, which
+  the interface note now states (it counts nothing, since the receive side
+  is in reset); release 1.1's note said otherwise in *Faults*.
 * The abstract blocks TopMetal2 over the whole outline (see *Routing layers*).
 * Neither level's DRC checked metal density, and the layout holds only filler
   cells, no metal fill. Density and fill over the block are left to the chip.
