@@ -8,6 +8,10 @@ ECO_PATCHES = $(sort $(wildcard eco/*.patch))
 ECO_TREES   = rtl model tb
 ECO_THREADS = 4
 
+# The comparisons walk sets of net names, whose order follows Python's string
+# hash, so the seed is fixed for the plan to repeat exactly.
+ECO_PYTHON = PYTHONHASHSEED=0 python3
+
 eco: $(ECO)/report.txt
 	@cat $<
 
@@ -69,7 +73,7 @@ $(ECO)/compare/inputs.sha: FORCE $(ECO)/synth/netlist.v
 	@$(call write_stamp,$(ECO_RELEASE)/synth/netlist.v $(ECO)/synth/netlist.v eco/registers.py $(ECO_LIBS),$(ECO_THREADS))
 
 $(ECO)/compare/registers.json: $(ECO)/compare/inputs.sha
-	python3 eco/registers.py --released $(ECO_RELEASE)/synth/netlist.v --patched $(ECO)/synth/netlist.v \
+	$(ECO_PYTHON) eco/registers.py --released $(ECO_RELEASE)/synth/netlist.v --patched $(ECO)/synth/netlist.v \
 		--liberty $(ECO_LIBS) --yosys $(YOSYS) --jobs $(ECO_THREADS) --out $(@D) > $(@D)/registers.log 2>&1 || \
 		{ tail -5 $(@D)/registers.log; exit 1; }
 	@cat $(@D)/registers.log
@@ -86,7 +90,7 @@ $(ECO)/cones/inputs.sha: FORCE $(ECO)/compare/registers.json
 		eco/cones.py eco/registers.py $(ECO_LIBS),$(ECO_THREADS))
 
 $(ECO)/cones/edits.tcl: $(ECO)/cones/inputs.sha
-	python3 eco/cones.py --release $(ECO_RELEASE)/final.v --patched $(ECO)/synth/netlist.v \
+	$(ECO_PYTHON) eco/cones.py --release $(ECO_RELEASE)/final.v --patched $(ECO)/synth/netlist.v \
 		--registers $(ECO)/compare/registers.json --liberty $(ECO_LIBS) --yosys $(YOSYS) --jobs $(ECO_THREADS) \
 		--out $(@D) > $(@D)/cones.log 2>&1 || \
 		{ tail -20 $(@D)/cones.log; exit 1; }
