@@ -258,9 +258,9 @@ the reference lane's mark time (if it has one) and *m* a track's mark time::
     O_t(j)  = O_t(j-1) + ((d_t - O_t(j-1)) >>> FILTER_SHIFT)   (track with a mark)
     O_t(j)  = O_t(j-1)                                        (track without one)
 
-wrap_9 keeps the low 9 bits as a signed value, which leaves the difference as
-it is while ``MARK_WINDOW`` + \|*W*\ :sub:`g`\| < 256, and always while
-*W*\ :sub:`g` = 0. The new offset lies between *O*\ :sub:`t`\ (*j* - 1) and
+wrap_9 keeps the low 9 bits as a signed value. It leaves the difference as it
+is, since *W*\ :sub:`g` stays within -128 .. 128 and ``MARK_WINDOW`` + \|*W*\ :sub:`g`\|
+is therefore below 256. The new offset lies between *O*\ :sub:`t`\ (*j* - 1) and
 *d*\ :sub:`t`, so it needs no clamp. ``MARK_WINDOW`` must be less than
 *S* / 2 - 8, and less than *S* / 2 - 12 while ``REF_MISS_LIMIT`` is not 0.
 A missed reference mark counts in ``MISS_COUNT``. Because each track is
@@ -325,16 +325,17 @@ A reference change to lane *b*, made by a move or by the host through
 change too, which rebases by 0 and clears *M*\ :sub:`g`)::
 
     O_t = clamp_9(O_t - O_b)     for every lane (so O_b = 0)
-    W_g = clamp_9(W_g - O_b)
+    W_g = clamp_128(W_g - O_b)
     G_g = G_g + O_b              (while the group measures)
 
-where clamp_9 limits to -256 .. 255. Every aligned start
-*B*\ :sub:`t` = *G*\ :sub:`g` + *O*\ :sub:`t` + 1 is unchanged
-except where the clamp acts, and the mark window keeps its place, so no lane
-falls out of it because the reference changed. The clamp can act only where
+where clamp_9 limits to -256 .. 255 and clamp_128 to -128 .. 128. Every
+aligned start *B*\ :sub:`t` = *G*\ :sub:`g` + *O*\ :sub:`t` + 1 is unchanged
+except where clamp_9 acts, and the mark window keeps its place, so no lane
+falls out of it because the reference changed. clamp_9 can act only where
 two offsets of the group lie more than 255 apart, which a measured group
 reaches only with ``MARK_WINDOW`` of 64 or more and a lane whose marks have
-stopped. When the change is applied
+stopped. clamp_128 acts only after changes whose offsets add up to more than
+128 samples in one direction; the window then moves by the excess. When the change is applied
 depends on what the group is doing:
 
 * Measuring (from its first reference mark of a read until the read ends):

@@ -1,6 +1,5 @@
-diff -ruN a/rtl/rrc_axi_regs.sv b/rtl/rrc_axi_regs.sv
---- a/rtl/rrc_axi_regs.sv	2026-12-25 10:27:35.053062257 +0000
-+++ b/rtl/rrc_axi_regs.sv	2026-12-25 10:27:35.059718241 +0000
+--- a/rtl/rrc_axi_regs.sv
++++ b/rtl/rrc_axi_regs.sv
 @@ -59,7 +59,7 @@
    );
  
@@ -10,22 +9,23 @@ diff -ruN a/rtl/rrc_axi_regs.sv b/rtl/rrc_axi_regs.sv
    endfunction
  
    // CHANNEL STATE
-diff -ruN a/rtl/rrc_core_regs.sv b/rtl/rrc_core_regs.sv
---- a/rtl/rrc_core_regs.sv	2026-12-25 10:27:35.053630050 +0000
-+++ b/rtl/rrc_core_regs.sv	2026-12-25 10:27:35.059854025 +0000
-@@ -21,7 +21,10 @@
+--- a/rtl/rrc_core_regs.sv
++++ b/rtl/rrc_core_regs.sv
+@@ -21,7 +21,12 @@
    output logic [1:0]   cw_shift,
    output logic [3:0]   ds_shift,
    output logic [6:0]   mark_window,
 -  output logic [11:0]  ref_lane,
-+  output logic [11:0]  ref_lane,          // host's lane of group g at [3g+2:3g]
++  output logic [11:0]  ref_lane,          // lane in force of group g at [3g+2:3g]
++  output logic [11:0]  host_lane,         // lane last written by the host
 +  output logic [3:0]   ref_change,        // one cycle after a REF write that sets the group's update bit
-+  input  logic [11:0]  ref_in_force,
++  input  logic [3:0]   lane_apply,        // a reference change of group g takes effect
++  input  logic [11:0]  lane_next,
 +  output logic [3:0]   miss_limit,
    output logic         commit_pending,
    input  logic         commit_taken,
  
-@@ -40,6 +43,7 @@
+@@ -40,6 +45,7 @@
    input  logic         resync_event,
    input  logic         boundary_wait,
    input  logic [3:0]   miss_event,
@@ -33,7 +33,7 @@ diff -ruN a/rtl/rrc_core_regs.sv b/rtl/rrc_core_regs.sv
    input  logic         capture_miss_event,
    input  logic         bad_op_event,
    input  logic         held,
-@@ -106,6 +110,7 @@
+@@ -106,6 +112,7 @@
    logic        sel_eb;
    logic        sel_retry;
    logic        sel_clear;
@@ -41,7 +41,7 @@ diff -ruN a/rtl/rrc_core_regs.sv b/rtl/rrc_core_regs.sv
    logic        sel_coef;
    logic        sel_offset;
  
-@@ -120,6 +125,7 @@
+@@ -120,6 +127,7 @@
    assign sel_eb = word == 10'd7;
    assign sel_retry = word == 10'd8;
    assign sel_clear = word == 10'd16;
@@ -49,7 +49,7 @@ diff -ruN a/rtl/rrc_core_regs.sv b/rtl/rrc_core_regs.sv
    assign sel_coef = word[9:5] == 5'd2;
    assign sel_offset = word[9:5] == 5'd4;
  
-@@ -131,21 +137,31 @@
+@@ -131,21 +139,32 @@
    logic [31:0] ref_value;
    logic [31:0] ctrl_merged;
    logic [31:0] sync_merged;
@@ -58,12 +58,11 @@ diff -ruN a/rtl/rrc_core_regs.sv b/rtl/rrc_core_regs.sv
 +  logic [31:0] move_merged;
 +  logic [3:0]  ref_update;
 +  logic [11:0] ref_written;
++  logic [11:0] lane_taken;
  
    assign ctrl_value = {12'd0, avail_margin, ds_shift, 2'b00, cw_shift, filter_shift};
    assign sync_value = {11'd0, sync_q};
--  assign ref_value = {17'd0, ref_lane[11:9], 1'b0, ref_lane[8:6], 1'b0, ref_lane[5:3], 1'b0, ref_lane[2:0]};
-+  assign ref_value = {17'd0, ref_in_force[11:9], 1'b0, ref_in_force[8:6], 1'b0, ref_in_force[5:3], 1'b0,
-+                      ref_in_force[2:0]};
+   assign ref_value = {17'd0, ref_lane[11:9], 1'b0, ref_lane[8:6], 1'b0, ref_lane[5:3], 1'b0, ref_lane[2:0]};
    assign ctrl_merged = byte_merge(ctrl_value, req_wdata, req_wstrb);
    assign sync_merged = byte_merge(sync_value, req_wdata, req_wstrb);
 -  assign ref_merged = byte_merge(ref_value, req_wdata, req_wstrb);
@@ -73,7 +72,8 @@ diff -ruN a/rtl/rrc_core_regs.sv b/rtl/rrc_core_regs.sv
 +  // A REF write changes only the groups whose update bit it sets in an enabled byte.
 +  for (genvar g = 0; g < 4; g++) begin : g_ref_update
 +    assign ref_update[g] = write_take && sel_ref && req_wstrb[g / 2] && req_wdata[4*g+3];
-+    assign ref_written[3*g +: 3] = ref_update[g] ? req_wdata[4*g +: 3] : ref_lane[3*g +: 3];
++    assign ref_written[3*g +: 3] = ref_update[g] ? req_wdata[4*g +: 3] : host_lane[3*g +: 3];
++    assign lane_taken[3*g +: 3]  = lane_apply[g] ? lane_next[3*g +: 3] : ref_lane[3*g +: 3];
 +  end
  
    logic ctrl_clk;
@@ -84,7 +84,13 @@ diff -ruN a/rtl/rrc_core_regs.sv b/rtl/rrc_core_regs.sv
  
    rrc_clock_gate u_ctrl_gate (
      .clk         (clk),
-@@ -175,6 +191,13 @@
+@@ -170,11 +189,18 @@
+ 
+   rrc_clock_gate u_ref_gate (
+     .clk         (clk),
+-    .enable      ((write_take && sel_ref) || !rst_n),
++    .enable      ((write_take && sel_ref) || (lane_apply != 4'd0) || !rst_n),
+     .test_enable (scan_en),
      .gated_clk   (ref_clk)
    );
  
@@ -98,24 +104,29 @@ diff -ruN a/rtl/rrc_core_regs.sv b/rtl/rrc_core_regs.sv
    always_ff @(posedge ctrl_clk or negedge rst_n) begin
      if (!rst_n) begin
        filter_shift <= 4'd0;
-@@ -209,7 +232,15 @@
+@@ -207,9 +233,19 @@
+ 
+   always_ff @(posedge ref_clk or negedge rst_n) begin
      if (!rst_n) begin
-       ref_lane <= 12'd0;
-     end else begin
--      ref_lane <= {ref_merged[14:12], ref_merged[10:8], ref_merged[6:4], ref_merged[2:0]};
-+      ref_lane <= ref_written;
+-      ref_lane <= 12'd0;
++      ref_lane  <= 12'd0;
++      host_lane <= 12'd0;
++    end else begin
++      ref_lane  <= lane_taken;
++      host_lane <= ref_written;
 +    end
 +  end
 +
 +  always_ff @(posedge move_clk or negedge rst_n) begin
 +    if (!rst_n) begin
 +      miss_limit <= 4'd4;
-+    end else begin
+     end else begin
+-      ref_lane <= {ref_merged[14:12], ref_merged[10:8], ref_merged[6:4], ref_merged[2:0]};
 +      miss_limit <= move_merged[3:0];
      end
    end
  
-@@ -220,6 +251,7 @@
+@@ -220,6 +256,7 @@
    logic resync_q;
    logic capture_miss_q;
    logic bad_op_q;
@@ -123,7 +134,7 @@ diff -ruN a/rtl/rrc_core_regs.sv b/rtl/rrc_core_regs.sv
    logic status_w1c;
    logic retry_w1c;
  
-@@ -233,6 +265,8 @@
+@@ -233,6 +270,8 @@
        resync_q <= 1'b0;
        capture_miss_q <= 1'b0;
        bad_op_q <= 1'b0;
@@ -132,7 +143,7 @@ diff -ruN a/rtl/rrc_core_regs.sv b/rtl/rrc_core_regs.sv
      end else begin
        if (commit_taken) begin
          commit_pending <= 1'b0;
-@@ -243,6 +277,8 @@
+@@ -243,6 +282,8 @@
        resync_q <= resync_event || (resync_q && !(status_w1c && req_wdata[2]));
        capture_miss_q <= capture_miss_event || (capture_miss_q && !(retry_w1c && req_wdata[1]));
        bad_op_q <= bad_op_event || (bad_op_q && !(retry_w1c && req_wdata[2]));
@@ -141,7 +152,7 @@ diff -ruN a/rtl/rrc_core_regs.sv b/rtl/rrc_core_regs.sv
      end
    end
  
-@@ -251,17 +287,24 @@
+@@ -251,17 +292,24 @@
    logic [15:0] resync_count_q;
    logic [15:0] miss_count_q;
    logic [15:0] boundary_count_q;
@@ -166,7 +177,7 @@ diff -ruN a/rtl/rrc_core_regs.sv b/rtl/rrc_core_regs.sv
  
    rrc_clock_gate u_resync_count_gate (
      .clk         (clk),
-@@ -284,6 +327,13 @@
+@@ -284,6 +332,13 @@
      .gated_clk   (boundary_count_clk)
    );
  
@@ -180,7 +191,7 @@ diff -ruN a/rtl/rrc_core_regs.sv b/rtl/rrc_core_regs.sv
    always_ff @(posedge resync_count_clk or negedge rst_n) begin
      if (!rst_n) begin
        resync_count_q <= 16'd0;
-@@ -316,6 +366,18 @@
+@@ -316,6 +371,18 @@
      end
    end
  
@@ -199,7 +210,7 @@ diff -ruN a/rtl/rrc_core_regs.sv b/rtl/rrc_core_regs.sv
    // READ DATA
    logic [31:0] eb_value;
    logic [31:0] local_rdata;
-@@ -332,7 +394,7 @@
+@@ -332,7 +399,7 @@
        10'd3:   local_rdata = {25'd0, mark_window};
        10'd4:   local_rdata = ref_value;
        10'd5:   local_rdata = {31'd0, commit_pending};
@@ -208,7 +219,7 @@ diff -ruN a/rtl/rrc_core_regs.sv b/rtl/rrc_core_regs.sv
        10'd7:   local_rdata = eb_value;
        10'd8:   local_rdata = {last_index, 13'd0, bad_op_q, capture_miss_q, held};
        10'd9:   local_rdata = {16'd0, resync_count_q};
-@@ -342,6 +404,8 @@
+@@ -342,6 +409,8 @@
        10'd13:  local_rdata = {16'd0, stat_drops[31:16]};
        10'd14:  local_rdata = {16'd0, stat_drops[47:32]};
        10'd15:  local_rdata = {16'd0, stat_drops[63:48]};
@@ -217,10 +228,9 @@ diff -ruN a/rtl/rrc_core_regs.sv b/rtl/rrc_core_regs.sv
        default: local_rdata = sel_offset ? {{23{offset_value[8]}}, offset_value} : 32'd0;
      endcase
    end
-diff -ruN a/rtl/rrc_skew_group.sv b/rtl/rrc_skew_group.sv
---- a/rtl/rrc_skew_group.sv	2026-12-25 10:27:35.054736081 +0000
-+++ b/rtl/rrc_skew_group.sv	2026-12-25 10:27:35.061751839 +0000
-@@ -7,13 +7,17 @@
+--- a/rtl/rrc_skew_group.sv
++++ b/rtl/rrc_skew_group.sv
+@@ -7,13 +7,19 @@
    input  logic        scan_en,
  
    // CONFIGURATION
@@ -230,17 +240,20 @@ diff -ruN a/rtl/rrc_skew_group.sv b/rtl/rrc_skew_group.sv
    input  logic [8:0]  close_limit,      // write index past the low edge that closes the window
    input  logic [9:0]  span,             // S
 -  input  logic [15:0] window_advance,   // S - MARK_WINDOW
-   input  logic [3:0]  filter_shift,     // 0 to 8
+-  input  logic [3:0]  filter_shift,     // 0 to 8
++  input  logic [3:0]  filter_shift,     // FILTER_SHIFT as written, more than 8 acts as 8
 +  input  logic [3:0]  miss_limit,       // REF_MISS_LIMIT, 0 never moves
 +
 +  // REFERENCE LANE
 +  input  logic        host_change,      // REF written with this group's update bit
 +  input  logic [2:0]  host_lane,
-+  output logic [2:0]  ref_lane,         // lane in force
++  input  logic [2:0]  ref_lane,         // lane in force
++  output logic        lane_apply,       // ref_lane takes lane_next at the end of this cycle
++  output logic [2:0]  lane_next,
  
    // MARKS
    input  logic        mark_valid,
-@@ -22,6 +26,7 @@
+@@ -22,6 +28,7 @@
    input  logic [15:0] windex,
  
    // READ CONTROL
@@ -248,20 +261,7 @@ diff -ruN a/rtl/rrc_skew_group.sv b/rtl/rrc_skew_group.sv
    input  logic        restart,
    input  logic        halt,
    input  logic        read_halted,
-@@ -34,6 +39,12 @@
-   input  logic [2:0]  seed_word,
-   input  logic [63:0] seed_data,
- 
-+  // MOVE DECISION
-+  output logic        move_request,
-+  output logic [7:0]  candidates,
-+  input  logic        move_done,
-+  input  logic [2:0]  move_lane,
-+
-   // TRANSFER
-   output logic        skew_valid,
-   output logic [7:0]  skew_mask,
-@@ -43,6 +54,7 @@
+@@ -43,6 +50,7 @@
    // STATUS
    output logic        meas_done,
    output logic        miss_event,
@@ -269,7 +269,7 @@ diff -ruN a/rtl/rrc_skew_group.sv b/rtl/rrc_skew_group.sv
    output logic        lag,
    output logic [71:0] committed
  );
-@@ -54,6 +66,16 @@
+@@ -54,6 +62,16 @@
      HOLD
    } mode_t;
  
@@ -286,24 +286,22 @@ diff -ruN a/rtl/rrc_skew_group.sv b/rtl/rrc_skew_group.sv
    localparam int SPLIT = 64 - 8 * GROUP;   // first bit of this group taken from the next seed word
  
    mode_t       mode_q;
-@@ -66,9 +88,9 @@
+@@ -66,9 +84,9 @@
    logic [7:0]  marked_q;
    logic [7:0]  unsent_q;
    logic [7:0]  unsent_d;
 -  logic [7:0]  ref_error_q;                // reference mark against the window's low edge
-+  logic [9:0]  ref_error_q;                // reference mark against the window's low edge
++  logic [7:0]  ref_error_q;                // reference mark against the measuring base
    logic [15:0] base_q;                     // G of the codeword being measured
 -  logic [15:0] window_low_q;               // P - MARK_WINDOW
 +  logic [15:0] window_low_q;               // P + W - MARK_WINDOW
    logic [SPLIT-1:0] prior_low_q;
    logic [71-SPLIT:0] prior_high_q;
    logic [71:0] prior_q;                    // O(j-1), lane i at [9i+8:9i]
-@@ -77,6 +99,40 @@
+@@ -77,6 +95,27 @@
    logic [7:0]  skew_mask_q;
    logic [71:0] skew_offset_q;
    logic [15:0] skew_base_q;
-+  logic [3:0]  shift_q;
-+  logic [2:0]  ref_lane_q;
 +  logic [2:0]  target_q;                   // lane that the running rebase makes the reference
 +  logic [8:0]  target_offset_q;            // O_b
 +  logic [8:0]  window_offset_q;            // W
@@ -314,7 +312,7 @@ diff -ruN a/rtl/rrc_skew_group.sv b/rtl/rrc_skew_group.sv
 +  logic        host_pending_q;
 +  logic        move_wait_q;
 +  logic        move_held_q;                // decided move waiting for the commit or the read's end
-+  logic [2:0]  move_lane_q;
++  logic [2:0]  move_lane_q;                // nearest candidate so far while deciding, then b
 +  logic        guard_q;                    // after a move in acquisition, marks near t0 are passed over
 +  logic [7:0]  period_q;                   // lanes marked in the current period of acquisition
 +  logic [3:0]  misses_q;                   // M
@@ -325,24 +323,25 @@ diff -ruN a/rtl/rrc_skew_group.sv b/rtl/rrc_skew_group.sv
 +  logic        move_pending;
 +  logic        low_seed;                   // seed word of this group's low part
 +  logic        high_seed;
-+
-+  // FILTER SETTING
-+  // The filter reads a copy of FILTER_SHIFT, which is static during a read, so
-+  // that the register file is off the path into skew_offset_q.
-+  always_ff @(posedge clk or negedge rst_n) begin
-+    if (!rst_n) begin
-+      shift_q <= 4'd0;
-+    end else begin
-+      shift_q <= filter_shift;
-+    end
-+  end
  
    // WINDOW CHECKS
    logic [15:0] mark_offset;
-@@ -91,9 +147,27 @@
+@@ -91,9 +130,39 @@
    assign closed       = !write_offset[15] && (write_offset[14:0] > {6'd0, close_limit});
    assign opened       = !write_offset[15] && (write_offset[14:0] != 15'd0);
  
++  // MEASURING BASE
++  // Marks are measured against the window's low edge, or against P where the
++  // window offset lies above MARK_WINDOW, so that m - P stays within the eight
++  // bits of raw_q and ref_error_q. The filter then keeps its release form.
++  logic [9:0] window_excess;               // W - MARK_WINDOW
++  logic [7:0] base_lift;
++  logic [7:0] mark_lifted;
++
++  assign window_excess = {window_offset_q[8], window_offset_q} - {3'b000, mark_window};
++  assign base_lift     = window_excess[9] ? 8'd0 : window_excess[7:0];
++  assign mark_lifted   = mark_offset[7:0] + base_lift;
++
 +  // REBASE STATE
 +  logic rebasing;
 +  logic rebase_first;
@@ -354,7 +353,7 @@ diff -ruN a/rtl/rrc_skew_group.sv b/rtl/rrc_skew_group.sv
 +  assign rebasing       = (rebase_q != REBASE_NONE);
 +  assign rebase_first   = (rebase_q == REBASE_FIRST);
 +  assign rebase_second  = (rebase_q == REBASE_SECOND);
-+  assign rebase_third   = (rebase_q == REBASE_THIRD) && !commit_hold;
++  assign rebase_third   = (rebase_q == REBASE_THIRD) && !commit_hold && !seed_load;
 +  assign rebase_skip    = rebase_second && !rebase_change_q && (target_offset_q == 9'd0);
 +  assign measure_rebase = rebase_third && rebase_measure_q;
 +
@@ -367,21 +366,18 @@ diff -ruN a/rtl/rrc_skew_group.sv b/rtl/rrc_skew_group.sv
    logic [7:0] accept;
    logic [7:0] marked_next;
    logic       ref_accept;
-@@ -101,15 +175,33 @@
-   logic       complete;
+@@ -102,14 +171,32 @@
    logic       missed;
  
--  assign measuring   = (mode_q == MEASURE);
-+  assign measuring   = (mode_q == MEASURE) && !rebasing && !move_wait_q;
+   assign measuring   = (mode_q == MEASURE);
 +  assign acquiring   = (mode_q == ACQUIRE);
    assign holding     = (mode_q == HOLD);
-+  assign found_lane  = rebasing ? target_q : ref_lane_q;
++  assign found_lane  = rebasing ? target_q : ref_lane;
 +  assign near_start  = guard_q && (mark_offset[15:4] == 12'd0);
    assign accept      = (mark_valid && measuring && in_window) ? (mark_mask & ~marked_q) : 8'd0;
    assign marked_next = marked_q | accept;
--  assign ref_accept  = accept[ref_lane];
+   assign ref_accept  = accept[ref_lane];
 -  assign ref_found   = (mode_q == ACQUIRE) && mark_valid && mark_mask[ref_lane];
-+  assign ref_accept  = accept[ref_lane_q];
 +  assign ref_found   = acquiring && !move_pending && !move_held_q && !host_apply && mark_valid
 +                       && mark_mask[found_lane] && !near_start;
    assign complete    = measuring && ((&marked_next) || closed);
@@ -404,7 +400,7 @@ diff -ruN a/rtl/rrc_skew_group.sv b/rtl/rrc_skew_group.sv
    // TRANSFER DECISION
    logic free;
    logic send_final;
-@@ -117,7 +209,7 @@
+@@ -117,7 +204,7 @@
    logic send;
    logic commit;
  
@@ -413,18 +409,19 @@ diff -ruN a/rtl/rrc_skew_group.sv b/rtl/rrc_skew_group.sv
    assign send_final  = holding && !sent_q && free;
    assign send_update = measuring && free && (unsent_q != 8'd0);
    assign send        = send_final || send_update;
-@@ -130,15 +222,60 @@
+@@ -130,15 +217,70 @@
    // The next codeword's window opens while this one still waits for its start.
    assign lag = holding && moved_q && meas_done_q && opened && !restart;
  
 +  // REFERENCE CHANGES
 +  // A host change waits for the next commit while the group measures, and for
-+  // the end of a seed while it acquires. A move is decided a few cycles after
-+  // its count and applied from the next cycle on. One decided while the codeword
-+  // is held waits for the commit, and one that the read's end overtakes is
-+  // applied as the group acquires or idles. A host change takes the place of a
-+  // move at the same point.
++  // the end of a seed while it acquires. A move is decided in the eight cycles
++  // after its count and applied from the next cycle on. One decided while the
++  // codeword is held waits for the commit, and one that the read's end
++  // overtakes is applied as the group acquires or idles. A host change takes
++  // the place of a move at the same point.
 +  logic move_decided;
++  logic deciding;
 +  logic move_point;
 +  logic move_apply;
 +  logic seed_apply;
@@ -434,20 +431,33 @@ diff -ruN a/rtl/rrc_skew_group.sv b/rtl/rrc_skew_group.sv
 +
 +  assign quiet        = !seeding && !rebasing && !restart && !halt;
 +  assign host_apply   = host_pending_q && (commit || (quiet && ((mode_q == IDLE) || acquiring)));
-+  assign move_decided = move_done && move_wait_q;
 +  assign move_point   = commit || (quiet && !holding);
 +  assign move_apply   = move_held_q && move_point && !host_apply;
 +  assign seed_apply   = high_seed;
 +  assign change_apply = host_apply || move_apply;
 +  assign move_pending = move_wait_q && move_wanted;
-+  assign move_request = move_pending && !move_held_q && !seeding && !rebasing;
++  assign deciding     = move_pending && !move_held_q && !seeding && !rebasing;
++
++  // FILTER SETTING
++  // FILTER_SHIFT is taken every cycle, and the clamp stays behind the register.
++  logic [3:0] filter_shift_q;
++  logic [3:0] shift;
++
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      filter_shift_q <= 4'd0;
++    end else begin
++      filter_shift_q <= filter_shift;
++    end
++  end
++
++  assign shift = filter_shift_q[3] ? 4'd8 : filter_shift_q;
 +
    // FILTER DATAPATH
 +  logic [7:0]  is_ref;
 +  logic [7:0]  is_target;
 +  logic [8:0]  target_offset;
-+  logic [8:0]  rebase_step;
-+  logic [71:0] rebased;                    // transfer registers clamped back to 9 bits
++  logic [71:0] rebased;                    // O - O_b, clamped to 9 bits
 +
 +  always_comb begin
 +    target_offset = 9'd0;
@@ -458,55 +468,51 @@ diff -ruN a/rtl/rrc_skew_group.sv b/rtl/rrc_skew_group.sv
 +    end
 +  end
 +
-+  assign rebase_step = rebase_second ? (9'd0 - target_offset_q) : 9'd0;
-+
    for (genvar lane = 0; lane < 8; lane++) begin : g_lane
      logic       raw_clk;
-     logic [7:0] raw_q;                     // lane mark against the window's low edge
+-    logic [7:0] raw_q;                     // lane mark against the window's low edge
++    logic [7:0] raw_q;                     // lane mark against the measuring base
      logic [8:0] prior;
-+    logic [8:0] distance;
      logic [9:0] deviation;
 +    logic [8:0] shifted;
      logic [8:0] step;
      logic [8:0] filtered;
 -    logic       is_ref;
-+    logic [8:0] moved;
-+    logic       overflow;
++    logic [9:0] moved;
  
      rrc_clock_gate u_raw_gate (
        .clk         (clk),
-@@ -155,15 +292,25 @@
+@@ -151,19 +293,25 @@
+       if (!rst_n) begin
+         raw_q <= 8'd0;
+       end else begin
+-        raw_q <= mark_offset[7:0];
++        raw_q <= mark_lifted;
        end
      end
  
-+    // m - P is not clamped before the reference mark: it leaves 9 bits only where
-+    // MARK_WINDOW plus the window offset passes 255.
      assign prior     = prior_q[9*lane +: 9];
--    assign deviation = {2'b00, raw_q} - {2'b00, ref_error_q} - {prior[8], prior};
+     assign deviation = {2'b00, raw_q} - {2'b00, ref_error_q} - {prior[8], prior};
 -    assign step      = marked_q[lane] ? 9'($signed(deviation) >>> filter_shift) : 9'd0;
-+    assign distance  = 9'({2'b00, raw_q} - ref_error_q);
-+    assign deviation = {distance[8], distance} - {prior[8], prior};
-+    assign shifted   = 9'($signed(deviation) >>> shift_q);
-+    assign step      = marked_q[lane] ? shifted : rebase_step;
++    assign shifted   = 9'($signed(deviation) >>> shift);
++    assign step      = marked_q[lane] ? shifted : 9'd0;
  
--    // The sum lies between O(j-1) and d, so it cannot leave the 9-bit range.
-+    // The sum lies between O(j-1) and d, so it cannot leave the 9-bit range. A
-+    // rebase can, and is clamped as the filter state takes it back.
+     // The sum lies between O(j-1) and d, so it cannot leave the 9-bit range.
      assign filtered = prior + step;
  
 -    assign is_ref             = (ref_lane == 3'(lane));
 -    assign value[9*lane +: 9] = is_ref ? 9'd0 : filtered;
-+    assign is_ref[lane]       = (ref_lane_q == 3'(lane));
++    assign is_ref[lane]       = (ref_lane == 3'(lane));
 +    assign is_target[lane]    = (target_q == 3'(lane));
-+    assign value[9*lane +: 9] = (is_ref[lane] && !rebase_second) ? 9'd0 : filtered;
++    assign value[9*lane +: 9] = is_ref[lane] ? 9'd0 : filtered;
 +
-+    assign moved                = skew_offset_q[9*lane +: 9];
-+    assign overflow             = rebase_third && (prior[8] != target_offset_q[8]) && (moved[8] != prior[8]);
-+    assign rebased[9*lane +: 9] = overflow ? {prior[8], {8{!prior[8]}}} : moved;
++    // REBASE
++    assign moved                = {prior[8], prior} - {target_offset_q[8], target_offset_q};
++    assign rebased[9*lane +: 9] = (moved[9] == moved[8]) ? moved[8:0] : {moved[9], {8{!moved[9]}}};
    end
  
    // MODE
-@@ -187,7 +334,7 @@
+@@ -187,7 +335,7 @@
      if (ref_accept) begin
        unsent_d = unsent_d | marked_q;
      end
@@ -515,7 +521,7 @@ diff -ruN a/rtl/rrc_skew_group.sv b/rtl/rrc_skew_group.sv
        unsent_d = 8'hFF;
      end
      if (restart || halt) begin
-@@ -195,6 +342,23 @@
+@@ -195,6 +343,23 @@
      end
    end
  
@@ -539,7 +545,7 @@ diff -ruN a/rtl/rrc_skew_group.sv b/rtl/rrc_skew_group.sv
    // CONTROL FLAGS
    logic clear;
  
-@@ -202,33 +366,226 @@
+@@ -202,33 +367,320 @@
  
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
@@ -597,35 +603,20 @@ diff -ruN a/rtl/rrc_skew_group.sv b/rtl/rrc_skew_group.sv
 +      counted_q      <= complete && !restart && !halt;
 +      guard_q        <= (move_apply && acquiring && move_wait_q)
 +                        || (guard_q && !ref_found && !host_apply && !restart && !halt);
-+    end
-+  end
-+
-+  // DECIDED LANE
-+  logic decided_clk;
-+
-+  rrc_clock_gate u_decided_gate (
-+    .clk         (clk),
-+    .enable      (move_decided),
-+    .test_enable (scan_en),
-+    .gated_clk   (decided_clk)
-+  );
-+
-+  always_ff @(posedge decided_clk or negedge rst_n) begin
-+    if (!rst_n) begin
-+      move_lane_q <= 3'd0;
-+    end else begin
-+      move_lane_q <= move_lane;
-+    end
-+  end
-+
+     end
+   end
+ 
+-  // REFERENCE MARK
+-  logic ref_enable;
+-  logic ref_clk;
 +  // LANE IN FORCE
-+  // The target lane is taken when a change is applied and becomes the lane in
-+  // force with the rebased offsets, so a history store never sees one without
-+  // the other.
++  // The target lane is taken when a change is applied. The register file makes
++  // it the lane in force in the cycle that loads the rebased offsets, so a
++  // history store never sees one without the other.
 +  logic lane_enable;
 +  logic lane_clk;
 +
-+  assign lane_enable = change_apply || seed_apply || rebase_third;
++  assign lane_enable = change_apply || seed_apply;
 +
 +  rrc_clock_gate u_lane_gate (
 +    .clk         (clk),
@@ -637,13 +628,10 @@ diff -ruN a/rtl/rrc_skew_group.sv b/rtl/rrc_skew_group.sv
 +  always_ff @(posedge lane_clk or negedge rst_n) begin
 +    if (!rst_n) begin
 +      target_q         <= 3'd0;
-+      ref_lane_q       <= 3'd0;
 +      rebase_change_q  <= 1'b0;
 +      rebase_measure_q <= 1'b0;
-+    end else if (rebase_third) begin
-+      ref_lane_q <= target_q;
 +    end else begin
-+      target_q         <= host_apply ? host_lane : (move_apply ? move_lane_q : ref_lane_q);
++      target_q         <= host_apply ? host_lane : (move_apply ? move_lane_q : ref_lane);
 +      rebase_change_q  <= change_apply;
 +      rebase_measure_q <= change_apply && ((mode_q == MEASURE) || holding);
 +    end
@@ -657,7 +645,8 @@ diff -ruN a/rtl/rrc_skew_group.sv b/rtl/rrc_skew_group.sv
 +  logic [7:0]  lane_marked;
 +  logic [3:0]  misses_d;
 +  logic [31:0] runs_d;
-+
+ 
+-  assign ref_enable = ref_accept || clear;
 +  assign count_enable = read_start || counted_q || period_count || ref_found || change_apply;
 +  assign lane_marked  = counted_q ? marked_q : period_q;
 +
@@ -701,11 +690,121 @@ diff -ruN a/rtl/rrc_skew_group.sv b/rtl/rrc_skew_group.sv
 +  end
 +
 +  // MOVE CONDITION
++  logic [7:0] candidates;
++
 +  for (genvar lane = 0; lane < 8; lane++) begin : g_candidate
 +    assign candidates[lane] = !is_ref[lane] && (runs_q[4*lane +: 4] >= miss_limit);
 +  end
 +
 +  assign move_wanted = (miss_limit != 4'd0) && (misses_q >= miss_limit) && (candidates != 8'd0);
++
++  // MOVE DECISION
++  // The decision walks the transfer registers, which the count loads with the
++  // offsets, two lanes a cycle: four steps for the least and greatest offset,
++  // then four for the candidate nearest their middle, ties to the lower lane.
++  // A count during the walk starts it again, since it changes the candidates.
++  logic [2:0]  walk_q;                     // [2] nearest, [1:0] lane pair
++  logic [8:0]  lowest_q;
++  logic [8:0]  highest_q;
++  logic [9:0]  nearest_q;                  // |2 O - (lo + hi)|, top bit for no candidate
++  logic        counting;
++  logic        walking;
++  logic [17:0] pair_offsets;
++  logic [1:0]  pair_candidates;
++
++  assign counting        = counted_q || period_count;
++  assign walking         = deciding && !counting;
++  assign move_decided    = walking && (walk_q == 3'd7);
++  assign pair_offsets    = skew_offset_q[18*walk_q[1:0] +: 18];
++  assign pair_candidates = candidates[2*walk_q[1:0] +: 2];
++
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      walk_q <= 3'd0;
++    end else begin
++      walk_q <= walking ? (walk_q + 3'd1) : 3'd0;
++    end
++  end
++
++  // Least and greatest offset
++  logic [8:0] first;
++  logic [8:0] second;
++  logic       order;
++  logic [8:0] pair_low;
++  logic [8:0] pair_high;
++  logic       extent_enable;
++  logic       extent_clk;
++
++  assign first         = pair_offsets[8:0];
++  assign second        = pair_offsets[17:9];
++  assign order         = $signed(first) < $signed(second);
++  assign pair_low      = order ? first : second;
++  assign pair_high     = order ? second : first;
++  assign extent_enable = walking && !walk_q[2];
++
++  rrc_clock_gate u_extent_gate (
++    .clk         (clk),
++    .enable      (extent_enable),
++    .test_enable (scan_en),
++    .gated_clk   (extent_clk)
++  );
++
++  always_ff @(posedge extent_clk or negedge rst_n) begin
++    if (!rst_n) begin
++      lowest_q  <= 9'd0;
++      highest_q <= 9'd0;
++    end else begin
++      if ((walk_q == 3'd0) || ($signed(pair_low) < $signed(lowest_q))) begin
++        lowest_q <= pair_low;
++      end
++      if ((walk_q == 3'd0) || ($signed(pair_high) > $signed(highest_q))) begin
++        highest_q <= pair_high;
++      end
++    end
++  end
++
++  // Candidate nearest the middle. The distance is at most hi - lo, so it fits
++  // nine bits, and a lane that is no candidate gets the top bit.
++  logic [9:0] distance [2];
++  logic       upper;
++  logic [9:0] pair_nearest;
++  logic [2:0] pair_lane;
++  logic       nearer;
++  logic       nearest_clk;
++
++  for (genvar side = 0; side < 2; side++) begin : g_distance
++    logic [8:0]  offset;
++    logic [10:0] twice;
++    logic [8:0]  size;
++
++    assign offset         = pair_offsets[9*side +: 9];
++    assign twice          = {offset[8], offset, 1'b0} - {{2{lowest_q[8]}}, lowest_q}
++                            - {{2{highest_q[8]}}, highest_q};
++    assign size           = twice[10] ? (9'd0 - twice[8:0]) : twice[8:0];
++    assign distance[side] = {!pair_candidates[side], size};
++  end
++
++  assign upper        = distance[1] < distance[0];
++  assign pair_nearest = upper ? distance[1] : distance[0];
++  assign pair_lane    = {walk_q[1:0], upper};
++  assign nearer       = walking && walk_q[2] && ((walk_q[1:0] == 2'd0) || (pair_nearest < nearest_q));
++
++  rrc_clock_gate u_nearest_gate (
++    .clk         (clk),
++    .enable      (nearer),
++    .test_enable (scan_en),
++    .gated_clk   (nearest_clk)
++  );
++
++  always_ff @(posedge nearest_clk or negedge rst_n) begin
++    if (!rst_n) begin
++      nearest_q   <= 10'd0;
++      move_lane_q <= 3'd0;
++    end else begin
++      nearest_q   <= pair_nearest;
++      move_lane_q <= pair_lane;
++    end
++  end
 +
 +  // PERIOD MARKS
 +  logic period_enable;
@@ -751,6 +850,7 @@ diff -ruN a/rtl/rrc_skew_group.sv b/rtl/rrc_skew_group.sv
 +  end
 +
 +  // WINDOW OFFSET
++  // W is held within -128 .. 128, so MARK_WINDOW + |W| stays below 256.
 +  logic       offset_enable;
 +  logic       offset_clk;
 +  logic [9:0] offset_moved;
@@ -768,43 +868,44 @@ diff -ruN a/rtl/rrc_skew_group.sv b/rtl/rrc_skew_group.sv
 +  always_ff @(posedge offset_clk or negedge rst_n) begin
 +    if (!rst_n) begin
 +      window_offset_q <= 9'd0;
-+    end else if (offset_moved[9] == offset_moved[8]) begin
-+      window_offset_q <= offset_moved[8:0];
++    end else if ($signed(offset_moved) > 10'sd128) begin
++      window_offset_q <= 9'd128;
++    end else if ($signed(offset_moved) < -10'sd128) begin
++      window_offset_q <= 9'h180;
 +    end else begin
-+      window_offset_q <= {offset_moved[9], {8{!offset_moved[9]}}};
-     end
-   end
- 
-   // REFERENCE MARK
--  logic ref_enable;
--  logic ref_clk;
++      window_offset_q <= offset_moved[8:0];
++    end
++  end
++
++  // REFERENCE MARK
 +  logic       ref_enable;
 +  logic       ref_clk;
 +  logic [9:0] window_error;                // MARK_WINDOW - W
- 
--  assign ref_enable = ref_accept || clear;
++  logic [7:0] base_error;                  // P against the measuring base
++
 +  assign ref_enable   = ref_accept || clear || measure_rebase;
 +  assign window_error = {3'b000, mark_window} - {window_offset_q[8], window_offset_q};
++  assign base_error   = window_error[9] ? 8'd0 : (window_error[8] ? 8'hFF : window_error[7:0]);
  
    rrc_clock_gate u_ref_gate (
      .clk         (clk),
-@@ -238,22 +595,28 @@
+@@ -237,23 +689,28 @@
+     .gated_clk   (ref_clk)
    );
  
-   // Until the reference mark arrives the lanes are measured against P itself, which lies
+-  // Until the reference mark arrives the lanes are measured against P itself, which lies
 -  // MARK_WINDOW above the window's low edge.
-+  // MARK_WINDOW - W above the window's low edge.
++  // Until the reference mark arrives the lanes are measured against P itself.
    always_ff @(posedge ref_clk or negedge rst_n) begin
      if (!rst_n) begin
--      ref_error_q <= 8'd0;
+       ref_error_q <= 8'd0;
 -    end else if (clear) begin
 -      ref_error_q <= {1'b0, mark_window};
-+      ref_error_q <= 10'd0;
 +    end else if (clear || measure_rebase) begin
-+      ref_error_q <= window_error;
++      ref_error_q <= base_error;
      end else begin
 -      ref_error_q <= mark_offset[7:0];
-+      ref_error_q <= {2'b00, mark_offset[7:0]};
++      ref_error_q <= mark_lifted;
      end
    end
  
@@ -826,7 +927,7 @@ diff -ruN a/rtl/rrc_skew_group.sv b/rtl/rrc_skew_group.sv
  
    rrc_clock_gate u_base_gate (
      .clk         (clk),
-@@ -262,22 +625,28 @@
+@@ -262,22 +719,28 @@
      .gated_clk   (base_clk)
    );
  
@@ -862,7 +963,7 @@ diff -ruN a/rtl/rrc_skew_group.sv b/rtl/rrc_skew_group.sv
  
    rrc_clock_gate u_window_gate (
      .clk         (clk),
-@@ -290,7 +659,7 @@
+@@ -290,7 +753,7 @@
      if (!rst_n) begin
        window_low_q <= 16'd0;
      end else begin
@@ -871,7 +972,7 @@ diff -ruN a/rtl/rrc_skew_group.sv b/rtl/rrc_skew_group.sv
      end
    end
  
-@@ -300,8 +669,10 @@
+@@ -300,8 +763,10 @@
    logic low_clk;
    logic high_clk;
  
@@ -884,40 +985,44 @@ diff -ruN a/rtl/rrc_skew_group.sv b/rtl/rrc_skew_group.sv
  
    rrc_clock_gate u_low_gate (
      .clk         (clk),
-@@ -321,31 +692,36 @@
-   always_ff @(posedge low_clk or negedge rst_n) begin
-     if (!rst_n) begin
+@@ -323,6 +788,8 @@
        prior_low_q <= '0;
--    end else if (seed_load) begin
-+    end else if (low_seed) begin
+     end else if (seed_load) begin
        prior_low_q <= seed_data[63:8*GROUP];
-     end else begin
--      prior_low_q <= skew_offset_q[SPLIT-1:0];
++    end else if (rebase_third) begin
 +      prior_low_q <= rebased[SPLIT-1:0];
-     end
-   end
- 
-   always_ff @(posedge high_clk or negedge rst_n) begin
-     if (!rst_n) begin
-       prior_high_q <= '0;
--    end else if (seed_load) begin
-+    end else if (high_seed) begin
-       prior_high_q <= seed_data[8*GROUP+7:0];
      end else begin
--      prior_high_q <= skew_offset_q[71:SPLIT];
-+      prior_high_q <= rebased[71:SPLIT];
+       prior_low_q <= skew_offset_q[SPLIT-1:0];
      end
-   end
- 
+@@ -333,6 +800,8 @@
+       prior_high_q <= '0;
+     end else if (seed_load) begin
+       prior_high_q <= seed_data[8*GROUP+7:0];
++    end else if (rebase_third) begin
++      prior_high_q <= rebased[71:SPLIT];
+     end else begin
+       prior_high_q <= skew_offset_q[71:SPLIT];
+     end
+@@ -341,11 +810,26 @@
    assign prior_q = {prior_high_q, prior_low_q};
  
    // TRANSFER REGISTERS
-+  // A rebase writes the rebased offsets here without a transfer, and so does a
-+  // count, for the move decision to read.
++  // A count loads O(j) here without a transfer, for the move decision to read,
++  // and so does the cycle after a rebase, so that OFFSET reads the rebased
++  // offsets while the group is idle or acquiring.
++  logic rebased_q;
 +  logic send_enable;
    logic send_clk;
  
-+  assign send_enable = send || (rebase_second && !rebase_skip) || counted_q || period_count;
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      rebased_q <= 1'b0;
++    end else begin
++      rebased_q <= rebase_third;
++    end
++  end
++
++  assign send_enable = send || rebased_q || counted_q || period_count;
 +
    rrc_clock_gate u_send_gate (
      .clk         (clk),
@@ -926,18 +1031,18 @@ diff -ruN a/rtl/rrc_skew_group.sv b/rtl/rrc_skew_group.sv
      .test_enable (scan_en),
      .gated_clk   (send_clk)
    );
-@@ -372,6 +748,8 @@
+@@ -372,6 +856,9 @@
    assign skew_base   = skew_base_q;
    assign meas_done   = meas_done_q;
    assign miss_event  = miss_q;
 +  assign move_event  = move_q;
    assign committed   = prior_q;
-+  assign ref_lane    = ref_lane_q;
++  assign lane_apply  = rebase_third;
++  assign lane_next   = target_q;
  
  endmodule
-diff -ruN a/rtl/rrc_skew_history.sv b/rtl/rrc_skew_history.sv
---- a/rtl/rrc_skew_history.sv	2026-12-25 10:27:35.054856657 +0000
-+++ b/rtl/rrc_skew_history.sv	2026-12-25 10:27:35.061138791 +0000
+--- a/rtl/rrc_skew_history.sv
++++ b/rtl/rrc_skew_history.sv
 @@ -10,6 +10,7 @@
    input  logic         cw_started,
    input  logic [15:0]  cw_index,
@@ -955,47 +1060,41 @@ diff -ruN a/rtl/rrc_skew_history.sv b/rtl/rrc_skew_history.sv
      endcase
    end
  
-diff -ruN a/rtl/rrc_skew_tracker.sv b/rtl/rrc_skew_tracker.sv
---- a/rtl/rrc_skew_tracker.sv	2026-12-25 10:27:35.054955031 +0000
-+++ b/rtl/rrc_skew_tracker.sv	2026-12-25 10:27:35.059444098 +0000
-@@ -9,7 +9,11 @@
+--- a/rtl/rrc_skew_tracker.sv
++++ b/rtl/rrc_skew_tracker.sv
+@@ -9,7 +9,13 @@
    input  logic [3:0]   ds_shift,
    input  logic [3:0]   filter_shift,
    input  logic [6:0]   mark_window,
+-  input  logic [11:0]  ref_lane,          // group g at [3g+2:3g]
 +  input  logic [3:0]   miss_limit,
 +  input  logic [3:0]   ref_change,        // host change of group g's reference lane
-   input  logic [11:0]  ref_lane,          // group g at [3g+2:3g]
-+  output logic [11:0]  ref_in_force,
++  input  logic [11:0]  host_lane,         // group g at [3g+2:3g]
++  input  logic [11:0]  ref_lane,          // lane in force
++  output logic [3:0]   lane_apply,
++  output logic [11:0]  lane_next,
 +  output logic [3:0]   move_event,
  
    // MARKS
    input  logic [3:0]   mark_valid,
-@@ -44,13 +48,11 @@
+@@ -44,16 +50,12 @@
  
    // DERIVED SETTINGS
    logic [9:0]  span;
 -  logic [15:0] window_advance;
    logic [7:0]  window_width;
    logic [8:0]  close_limit;
-   logic [3:0]  shift;
+-  logic [3:0]  shift;
  
    assign span           = 10'd64 << cw_shift;
 -  assign window_advance = {6'd0, span} - {9'd0, mark_window};
    assign window_width   = {mark_window, 1'b0};
    assign close_limit    = {mark_window, 1'b0} + CLOSE_MARGIN;
-   assign shift          = filter_shift[3] ? 4'd8 : filter_shift;
-@@ -65,6 +67,10 @@
-   logic [63:0]  seed_data;
-   logic         seeding;
-   logic         commit_hold;
-+  logic [3:0]   move_request;
-+  logic [31:0]  candidates;
-+  logic [3:0]   move_done;
-+  logic [2:0]   move_lane;
+-  assign shift          = filter_shift[3] ? 4'd8 : filter_shift;
  
-   assign restart = read_start || read_resync;
-   assign halt    = |lag;
-@@ -76,17 +82,20 @@
+   // GROUPS
+   logic         restart;
+@@ -76,17 +78,22 @@
        .clk            (clk),
        .rst_n          (rst_n),
        .scan_en        (scan_en),
@@ -1005,11 +1104,14 @@ diff -ruN a/rtl/rrc_skew_tracker.sv b/rtl/rrc_skew_tracker.sv
        .close_limit    (close_limit),
        .span           (span),
 -      .window_advance (window_advance),
-       .filter_shift   (shift),
+-      .filter_shift   (shift),
++      .filter_shift   (filter_shift),
 +      .miss_limit     (miss_limit),
 +      .host_change    (ref_change[g]),
-+      .host_lane      (ref_lane[3*g +: 3]),
-+      .ref_lane       (ref_in_force[3*g +: 3]),
++      .host_lane      (host_lane[3*g +: 3]),
++      .ref_lane       (ref_lane[3*g +: 3]),
++      .lane_apply     (lane_apply[g]),
++      .lane_next      (lane_next[3*g +: 3]),
        .mark_valid     (mark_valid[g]),
        .mark_mask      (mark_mask[8*g +: 8]),
        .mark_time      (mark_time[16*g +: 16]),
@@ -1018,17 +1120,7 @@ diff -ruN a/rtl/rrc_skew_tracker.sv b/rtl/rrc_skew_tracker.sv
        .restart        (restart),
        .halt           (halt),
        .read_halted    (read_halted),
-@@ -96,12 +105,17 @@
-       .seed_load      (seed_load),
-       .seed_word      (seed_word),
-       .seed_data      (seed_data),
-+      .move_request   (move_request[g]),
-+      .candidates     (candidates[8*g +: 8]),
-+      .move_done      (move_done[g]),
-+      .move_lane      (move_lane),
-       .skew_valid     (skew_valid[g]),
-       .skew_mask      (skew_mask[8*g +: 8]),
-       .skew_offset    (skew_offset[72*g +: 72]),
+@@ -102,6 +109,7 @@
        .skew_base      (skew_base[16*g +: 16]),
        .meas_done      (meas_done[g]),
        .miss_event     (miss_event[g]),
@@ -1036,161 +1128,29 @@ diff -ruN a/rtl/rrc_skew_tracker.sv b/rtl/rrc_skew_tracker.sv
        .lag            (lag[g]),
        .committed      (committed[72*g +: 72])
      );
-@@ -120,6 +134,132 @@
- 
-   assign lag_fault = lag_fault_q;
- 
-+  // MOVE DECISION
-+  // One decision at a time for the four groups, in two cycles: the middle of the
-+  // group's offsets, then the candidate nearest it. The offsets are those of the
-+  // transfer registers, which the count loads. Moves are rare, so a group that
-+  // asks while another is served waits two cycles. Requests are registered first
-+  // to keep the group's counts off the offset select.
-+  logic [3:0]  request_q;
-+  logic        decide_q;
-+  logic [1:0]  decide_group_q;
-+  logic [9:0]  middle_q;                  // lo + hi
-+  logic [1:0]  pick;
-+  logic [1:0]  decide_group;
-+  logic [71:0] decide_offsets;
-+  logic [7:0]  decide_candidates;
-+
-+  always_comb begin
-+    pick = 2'd0;
-+    for (int g = 3; g >= 0; g--) begin
-+      if (request_q[g]) begin
-+        pick = 2'(g);
-+      end
-+    end
-+  end
-+
-+  assign decide_group      = decide_q ? decide_group_q : pick;
-+  assign decide_offsets    = skew_offset[72*decide_group +: 72];
-+  assign decide_candidates = candidates[8*decide_group +: 8];
-+
-+  // Least and greatest offset, by pairs and then by halves
-+  logic [8:0] pair_low [4];
-+  logic [8:0] pair_high [4];
-+  logic [8:0] half_low [2];
-+  logic [8:0] half_high [2];
-+  logic [8:0] lowest;
-+  logic [8:0] highest;
-+
-+  for (genvar p = 0; p < 4; p++) begin : g_pair
-+    logic [8:0] first;
-+    logic [8:0] second;
-+    logic       order;
-+
-+    assign first        = decide_offsets[18*p +: 9];
-+    assign second       = decide_offsets[18*p+9 +: 9];
-+    assign order        = $signed(first) < $signed(second);
-+    assign pair_low[p]  = order ? first : second;
-+    assign pair_high[p] = order ? second : first;
-+  end
-+
-+  for (genvar h = 0; h < 2; h++) begin : g_half
-+    assign half_low[h]  = ($signed(pair_low[2*h]) < $signed(pair_low[2*h+1])) ? pair_low[2*h] : pair_low[2*h+1];
-+    assign half_high[h] = ($signed(pair_high[2*h]) < $signed(pair_high[2*h+1])) ? pair_high[2*h+1] : pair_high[2*h];
-+  end
-+
-+  assign lowest  = ($signed(half_low[0]) < $signed(half_low[1])) ? half_low[0] : half_low[1];
-+  assign highest = ($signed(half_high[0]) < $signed(half_high[1])) ? half_high[1] : half_high[0];
-+
-+  // Distance of each lane from the middle, |2 O - (lo + hi)|, which is at most
-+  // hi - lo and so fits 9 bits. A lane that is no candidate gets the top bit.
-+  logic [9:0] distance [8];
-+
-+  for (genvar lane = 0; lane < 8; lane++) begin : g_distance
-+    logic [10:0] twice;
-+    logic [8:0]  size;
-+
-+    assign twice          = {decide_offsets[9*lane+8], decide_offsets[9*lane +: 9], 1'b0} - {middle_q[9], middle_q};
-+    assign size           = twice[10] ? (9'd0 - twice[8:0]) : twice[8:0];
-+    assign distance[lane] = {!decide_candidates[lane], size};
-+  end
-+
-+  // Nearest candidate, ties to the lower lane
-+  logic [9:0] best_pair [4];
-+  logic [2:0] lane_pair [4];
-+  logic [9:0] best_half [2];
-+  logic [2:0] lane_half [2];
-+
-+  for (genvar p = 0; p < 4; p++) begin : g_best_pair
-+    logic upper;
-+
-+    assign upper        = distance[2*p+1] < distance[2*p];
-+    assign best_pair[p] = upper ? distance[2*p+1] : distance[2*p];
-+    assign lane_pair[p] = upper ? 3'(2*p+1) : 3'(2*p);
-+  end
-+
-+  for (genvar h = 0; h < 2; h++) begin : g_best_half
-+    logic upper;
-+
-+    assign upper        = best_pair[2*h+1] < best_pair[2*h];
-+    assign best_half[h] = upper ? best_pair[2*h+1] : best_pair[2*h];
-+    assign lane_half[h] = upper ? lane_pair[2*h+1] : lane_pair[2*h];
-+  end
-+
-+  assign move_lane = (best_half[1] < best_half[0]) ? lane_half[1] : lane_half[0];
-+
-+  for (genvar g = 0; g < 4; g++) begin : g_done
-+    assign move_done[g] = decide_q && (decide_group_q == 2'(g));
-+  end
-+
-+  logic middle_clk;
-+
-+  rrc_clock_gate u_middle_gate (
-+    .clk         (clk),
-+    .enable      (!decide_q && (request_q != 4'd0)),
-+    .test_enable (scan_en),
-+    .gated_clk   (middle_clk)
-+  );
-+
-+  always_ff @(posedge middle_clk or negedge rst_n) begin
-+    if (!rst_n) begin
-+      middle_q       <= 10'd0;
-+      decide_group_q <= 2'd0;
-+    end else begin
-+      middle_q       <= {lowest[8], lowest} + {highest[8], highest};
-+      decide_group_q <= pick;
-+    end
-+  end
-+
-+  always_ff @(posedge clk or negedge rst_n) begin
-+    if (!rst_n) begin
-+      request_q <= 4'd0;
-+      decide_q  <= 1'b0;
-+    end else begin
-+      request_q <= move_request & ~move_done;
-+      decide_q  <= !decide_q && (request_q != 4'd0);
-+    end
-+  end
-+
-   // HISTORY
-   rrc_skew_history u_history (
-     .clk         (clk),
-@@ -130,6 +270,7 @@
+@@ -130,6 +138,7 @@
      .cw_started  (cw_started),
      .cw_index    (cw_index),
      .commit_hold (commit_hold),
-+    .ref_lanes   (ref_in_force),
++    .ref_lanes   (ref_lane),
      .read_start  (read_start),
      .read_resync (read_resync),
      .read_seed   (read_seed),
-diff -ruN a/rtl/rrc_top.sv b/rtl/rrc_top.sv
---- a/rtl/rrc_top.sv	2026-12-25 10:27:35.055481086 +0000
-+++ b/rtl/rrc_top.sv	2026-12-25 10:27:35.061475251 +0000
-@@ -333,6 +333,9 @@
+--- a/rtl/rrc_top.sv
++++ b/rtl/rrc_top.sv
+@@ -333,6 +333,11 @@
    logic [3:0]   ds_shift;
    logic [6:0]   mark_window;
    logic [11:0]  ref_lane;
++  logic [11:0]  host_lane;
 +  logic [3:0]   ref_change;
-+  logic [11:0]  ref_in_force;
++  logic [3:0]   lane_apply;
++  logic [11:0]  lane_next;
 +  logic [3:0]   miss_limit;
    logic         commit_pending;
    logic         commit_taken;
  
-@@ -375,6 +378,7 @@
+@@ -375,6 +380,7 @@
    logic         resync_event;
    logic         boundary_wait;
    logic [3:0]   miss_event;
@@ -1198,17 +1158,19 @@ diff -ruN a/rtl/rrc_top.sv b/rtl/rrc_top.sv
    logic         capture_miss_event;
    logic         bad_op_event;
    logic         held;
-@@ -400,6 +404,9 @@
+@@ -400,6 +406,11 @@
      .ds_shift           (ds_shift),
      .mark_window        (mark_window),
      .ref_lane           (ref_lane),
++    .host_lane          (host_lane),
 +    .ref_change         (ref_change),
-+    .ref_in_force       (ref_in_force),
++    .lane_apply         (lane_apply),
++    .lane_next          (lane_next),
 +    .miss_limit         (miss_limit),
      .commit_pending     (commit_pending),
      .commit_taken       (commit_taken),
      .cfg_wr_en          (cfg_wr_en),
-@@ -414,6 +421,7 @@
+@@ -414,6 +425,7 @@
      .resync_event       (resync_event),
      .boundary_wait      (boundary_wait),
      .miss_event         (miss_event),
@@ -1216,14 +1178,16 @@ diff -ruN a/rtl/rrc_top.sv b/rtl/rrc_top.sv
      .capture_miss_event (capture_miss_event),
      .bad_op_event       (bad_op_event),
      .held               (held),
-@@ -523,7 +531,11 @@
+@@ -523,7 +535,13 @@
      .ds_shift     (ds_shift),
      .filter_shift (filter_shift),
      .mark_window  (mark_window),
 +    .miss_limit   (miss_limit),
 +    .ref_change   (ref_change),
++    .host_lane    (host_lane),
      .ref_lane     (ref_lane),
-+    .ref_in_force (ref_in_force),
++    .lane_apply   (lane_apply),
++    .lane_next    (lane_next),
 +    .move_event   (move_event),
      .mark_valid   (mark_valid_q),
      .mark_mask    (mark_mask_q),
