@@ -20,6 +20,18 @@ set eco_areas {
 }
 set eco_area_margin 10.0  ;# um around the box of an area's cells
 
+# A new cell starts at the middle of the release registers of the area that
+# the plan made it for, as the plan names the areas.
+set eco_seed_areas {
+    group0    {u_skew_tracker.g_group\[0\].*}
+    group1    {u_skew_tracker.g_group\[1\].*}
+    group2    {u_skew_tracker.g_group\[2\].*}
+    group3    {u_skew_tracker.g_group\[3\].*}
+    history   {u_skew_tracker.u_history.*}
+    core_regs {u_core_regs.*}
+    axi_regs  {u_axi_regs.*}
+}
+
 # Passes of the seed placement, and how far legalization may take a new cell
 # from its seed (um)
 set eco_seed_passes 24

@@ -249,6 +249,39 @@ foreach entry $eco_rewires {
 
 array set places {}
 array set chosen {}
+
+# AREA CENTRES
+# Each new cell starts at its area's middle, from where the nearest net of a
+# reused signal is looked up in the first passes.
+set area_centres [dict create]
+dict for {area pattern} $eco_seed_areas {
+    set xs {}
+    set ys {}
+    foreach inst [$block getInsts] {
+        if {[dict exists $new_names [$inst getName]]} continue
+        if {![string match $pattern [string map {\\ {}} [$inst getName]]]} continue
+        lassign [centre $inst] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    if {[llength $xs]} {
+        set middle [expr {[llength $xs] / 2}]
+        dict set area_centres $area [list [lindex [lsort -integer $xs] $middle] [lindex [lsort -integer $ys] $middle]]
+    }
+}
+foreach inst $cell_insts entry $eco_cells {
+    set area [lindex $entry 2]
+    if {[dict exists $area_centres $area]} {
+        set places([$inst getName]) [dict get $area_centres $area]
+    }
+}
+foreach entry $eco_new_registers {
+    set area [lindex $entry 6]
+    if {[dict exists $area_centres $area]} {
+        set places([[dict get $register_insts [lindex $entry 0]] getName]) [dict get $area_centres $area]
+    }
+}
+
 proc link_place {name source} {
     lassign $source kind
     switch $kind {
