@@ -123,7 +123,7 @@ $(ECO)/release.odb: $(ECO)/release.inputs
 # own: it fills, writes the final files and merges the GDS.
 ECO_STAGES = start edit route repair finish
 
-.PHONY: eco eco-source eco-synth eco-registers eco-cones eco-report eco-frozen $(addprefix eco-,$(ECO_STAGES))
+.PHONY: eco eco-source eco-synth eco-registers eco-cones eco-report eco-frozen eco-picture $(addprefix eco-,$(ECO_STAGES))
 
 eco_script_start  = eco/layout/start.tcl
 eco_script_edit   = eco/layout/edit.tcl
@@ -175,6 +175,20 @@ $(ECO)/report.txt: $(ECO)/finish.odb eco/layout/report.tcl
 	$(eco_env) $(PNR) -exit eco/layout/report.tcl > $(ECO)/logs/report.log 2>&1 || \
 		{ tail -20 $(ECO)/logs/report.log; exit 1; }
 	@cat $@
+
+# PICTURE
+# A stage's database over the top's logic band, with the new cells and the
+# edit's global-route overflow marked. ECO_PICTURE_AREA is in um.
+ECO_PICTURE_STAGE ?= edit
+ECO_PICTURE_AREA  ?= 0,0,6652,360
+
+eco-picture: $(ECO)/pictures/$(ECO_PICTURE_STAGE).png
+
+$(ECO)/pictures/%.png: $(ECO)/%.odb eco/layout/boxes.tcl eco/picture.py
+	ECO_PICTURE_STAGE=$* $(eco_env) $(PNR) -exit eco/layout/boxes.tcl > $(ECO)/logs/boxes_$*.log 2>&1 || \
+		{ tail -20 $(ECO)/logs/boxes_$*.log; exit 1; }
+	klayout -zz -r eco/picture.py -rd boxes=$(ECO)/pictures/$*.boxes \
+		-rd congestion=$(ECO)/reports/edit_congestion.rpt -rd image=$@ -rd area=$(ECO_PICTURE_AREA)
 
 # FROZEN EXCEPTIONS
 # CI reads the configuration without the layout, so the exceptions that the
