@@ -115,7 +115,7 @@
       "+test=backpressure,stale_ref",
       "+test=registers,ref_resync,change_counts",
       "+test=coefficients,spread",
-      "+test=merge,moves_together"
+      "+test=merge,moves_together,window_clamp"
     ]
   },
   "spec": "doc/plan.rst",

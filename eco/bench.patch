@@ -293,7 +293,7 @@
      reg_write(12'h000, 32'h0);
      reg_write(12'h024, 32'hFFFF_FFFF);
      reg_write(12'h204, 32'hFFFF_FFFF);
-@@ -1967,6 +2021,540 @@
+@@ -1967,6 +2021,671 @@
      reg_read(12'h020, value_scratch);
    endtask
  
@@ -831,10 +831,141 @@
 +    settle("seed loads", 64);
 +  endtask
 +
++  // An offset by hand, against the model and the OFFSET register.
++  task automatic expect_offset(int track, int value, string where);
++    if (model.latest_offset(track) != value) begin
++      fail($sformatf("%s: offset of track %0d is %0d in the model, %0d by hand", where, track,
++                     model.latest_offset(track), value));
++    end
++    expect_field(12'h200 + 12'(4 * track), 32'h1FF, 32'(value), $sformatf("%s: OFFSET%0d", where, track));
++  endtask
++
++  // A lane left 132 samples from its reference by a reference jump and
++  // stored in a history slot becomes the reference of a read seeded from
++  // that slot: by a held host change in groups 0 and 2, by a move while
++  // acquiring in groups 1 and 3. The window offset stops at +128 in groups
++  // 0 and 1 and at -128 in groups 2 and 3, and marks on both edges of the
++  // window and one sample beyond them show where it stands. A last read
++  // with MARK_WINDOW 0 measures a lane at the window offset itself.
++  task automatic test_window_clamp();
++    int skews [LANES] = '{0, 0, 2, -3, 1, -2, 3, -1};
++    int distance [LANES] = '{0, 0, 58, 198, 57, 199, 150, 90};  // from the prediction, groups 0 and 1
++    int odd [LANES] = '{0, 0, 1, 0, 1, 0, 0, 1};
++    int expected [LANES];
++    int first = 100;
++    int region = 1900;
++    int last = 4240;
++    int sign;
++    int jump;
++    int origin;
++    new_tapes(region + 256 * 14);
++    for (int g = 0; g < GROUPS; g++) begin
++      sign = (g < 2) ? 1 : -1;
++
++      // first read: lane 0 jumps by 66 at codeword 3, and lane 1 stops there
++      // 66 samples on the other side
++      for (int k = 0; k < 7; k++) begin
++        jump = (k >= 3) ? sign * 66 : 0;
++        for (int i = 0; i < LANES; i++) begin
++          if (i == 1 && k <= 3) tapes[g].place_mark(i, first + 256 * k - sign * 66, 16'hF0A5);
++          if (i != 1) tapes[g].place_mark(i, first + 256 * k + jump + skews[i], 16'hF0A5);
++        end
++      end
++
++      // second read: lane 1 alone marks three periods in groups 1 and 3. The
++      // third mark completes the count 60 samples before codeword 0, which
++      // lies past the 16-sample guard of the move. The window marks of lanes
++      // 2 to 7 come every second codeword, so that no lane becomes a
++      // candidate while lane 1 misses. Groups 2 and 3 run 198 samples late,
++      // so that all four groups read the same stretch of tape. Every read
++      // starts its streams at one position.
++      origin = region + ((g < 2) ? 0 : 198);
++      for (int k = 0; k < 9; k++) begin
++        if (g % 2 == 1 && k < 2) tapes[g].place_mark(1, origin + 256 * k, 16'hF0A5);
++        if (g % 2 == 1 && k == 2) tapes[g].place_mark(1, origin + 256 * 3 - 60, 16'hF0A5);
++        if (k >= 3) tapes[g].place_mark(1, origin + 256 * k, 16'hF0A5);
++        if (k < 4) continue;
++        for (int i = 2; i < LANES; i++) begin
++          if ((k - 3) % 2 == odd[i]) tapes[g].place_mark(i, origin + 256 * k + sign * distance[i], 16'hF0A5);
++        end
++      end
++
++      // third read: lane 2 on the window offset, lanes 3 and 4 one sample
++      // off it
++      origin = last + ((g < 2) ? 0 : 198);
++      for (int k = 0; k < 4; k++) begin
++        tapes[g].place_mark(1, origin + 256 * k, 16'hF0A5);
++        if (k == 0 || k == 3) continue;
++        tapes[g].place_mark(2, origin + 256 * k + sign * 128, 16'hF0A5);
++        tapes[g].place_mark(3, origin + 256 * k + sign * 127, 16'hF0A5);
++        tapes[g].place_mark(4, origin + 256 * k + sign * 129, 16'hF0A5);
++      end
++    end
++    clean_tapes();
++    set_clocks(RX_100, 10.5, 11.1, 11.6);
++    power_on();
++    configure(32'h0000_1020, 32'h0010_F0A5, 32'd70, 32'h0);
++    reg_write(12'h044, 2);
++    random_coefficients(1);
++
++    step("lane 1 measured 132 samples from the reference and stored in slot 4");
++    start_streams();
++    send_command(retry_command(OP_READ, 16'h1100));
++    wait_position(0, first + 256 * 5 + 100);
++    settle("offsets beyond 128", 256);
++    for (int g = 0; g < GROUPS; g++) expect_offset(8 * g + 1, (g < 2) ? -132 : 132, "offsets beyond 128");
++
++    step("host change of groups 0 and 2 to lane 1, held until the next read");
++    reg_write(12'h010, 32'h0000_0909, 4'h3);
++    expect_lanes(0, 0, 0, 0, "held host change");
++
++    step("a read with SEED 1 from slot 4, whose lane 1 becomes the reference");
++    send_command(retry_command(OP_READ, 16'h1200, 1, 1, 4));
++    core_cycles(100);
++    expect_lanes(1, 0, 1, 0, "host change applied after the seed");
++    rewind(region - 50);
++    start_streams();
++    // A smaller MARK_WINDOW written while a window is open can close that
++    // window at once, and the interface leaves open when a WINDOW write takes
++    // effect, so the streams stop between two windows of every group.
++    foreach (tape_stop[g]) tape_stop[g] = region + 256 * 8 + 228;
++    drain();
++    check_delivered("window clamp");
++    check_faults("window clamp");
++    check_offsets("window clamp");
++    check_moves("window clamp");
++    expect_lanes(1, 1, 1, 1, "window clamp");
++    expect_moves(2, 4'b1010, "window clamp");
++
++    // seeds rebased by 132, then the marks inside the window
++    for (int g = 0; g < GROUPS; g++) begin
++      sign = (g < 2) ? 1 : -1;
++      for (int i = 0; i < LANES; i++) expected[i] = skews[i] + sign * 132;
++      expected[1] = 0;
++      foreach (expected[i]) if (i == 2 || i == 3 || i >= 6) expected[i] = sign * distance[i];
++      for (int i = 0; i < LANES; i++) expect_offset(8 * g + i, expected[i], "window clamp");
++    end
++
++    step("MARK_WINDOW 0 and a read with SEED 0, the window offsets kept");
++    reg_write(12'h00C, 0);
++    reg_write(12'h044, 0);
++    send_command(retry_command(OP_READ, 16'h1300));
++    rewind(last - 60);
++    start_streams();
++    wait_position(0, last + 256 * 2 + 224);
++    settle("window of one sample", 256);
++    for (int g = 0; g < GROUPS; g++) begin
++      sign = (g < 2) ? 1 : -1;
++      expect_offset(8 * g + 2, sign * 128, "window of one sample");
++      expect_offset(8 * g + 3, sign * distance[3], "window of one sample");
++      expect_offset(8 * g + 4, skews[4] + sign * 132, "window of one sample");
++    end
++  endtask
++
    // SPEED EXTREMES
  
    task automatic test_speed();
-@@ -2004,6 +2592,7 @@
+@@ -2004,6 +2723,7 @@
        "speed": return 600.0;
        "resets", "coefficients", "offsets": return 300.0;
        "lead_sweep": return 400.0;
@@ -842,7 +973,7 @@
        "workload": return 120.0;
        default: return 200.0;
      endcase
-@@ -2028,6 +2617,15 @@
+@@ -2028,6 +2748,16 @@
        "coefficients": test_coefficients();
        "merge": test_merge();
        "speed": test_speed();
@@ -855,10 +986,11 @@
 +      "moves_together": test_moves_together();
 +      "host_acquire": test_host_acquire();
 +      "change_counts": test_change_counts();
++      "window_clamp": test_window_clamp();
        default: fail({"no test named ", name});
      endcase
    endtask
-@@ -2040,6 +2638,7 @@
+@@ -2040,6 +2770,7 @@
        reported++;
      end
      $display("FIGURE cycles %0d", core_cycle);
@@ -866,7 +998,7 @@
      $display("words checked %0d, mismatches %0d, errors %0d", model.words_checked, model.mismatches, errors);
      if (errors == 0 && model.mismatches == 0) $display("BENCH PASS");
      else $display("BENCH FAIL");
-@@ -2081,6 +2680,8 @@
+@@ -2081,6 +2812,8 @@
      void'($value$plusargs("test=%s", test_name));
      void'($value$plusargs("seed=%d", seed));
      void'($value$plusargs("verbose=%d", verbose));
