@@ -423,7 +423,9 @@ Release 1.2 is not released. For the chip it changes the register map only:
 ``MOVE_COUNT`` (0x048) are new, and ``STATUS`` gains ``ref_moved`` in bits 4
 to 7 (*Interface of reedbuck-rrc*, *Registers* and *Release 1.1*). A driver
 of release 1.1 that writes ``REF`` without the update bits changes no lane in
-release 1.2. Nothing changes at the pins, in the outline or in the power and
+release 1.2. A ``WINDOW`` write applies at once, also to a window that is
+open, as the interface note now states for both releases. Nothing changes at
+the pins, in the outline or in the power and
 clock plans, since the change is an ECO of the released top. Its ECO database
 does not route yet, so no view of release 1.2 exists, and every view and
 figure in this note is release 1.1's.

@@ -270,7 +270,10 @@ of every track's measurement, a time shift common to a whole group moves only
 
 The measurement of codeword *j* of a group is complete when every lane has its
 mark for *j* or when the group's write index has passed
-*P* + *W*\ :sub:`g` + ``MARK_WINDOW``.
+*P* + *W*\ :sub:`g` + ``MARK_WINDOW`` + 4. The four vectors of margin cover
+marks that are still in the partition's detector when the write index moves
+on. A write of ``MARK_WINDOW`` applies at once, also to the window of a
+codeword being measured, which a smaller value can close at once.
 The block never reads codeword *j* of any track before the measurements of
 codeword *j* of all four groups are complete. ``BOUNDARY_WAITS`` counts the
 cycles in which the read was held for that reason alone.
@@ -330,12 +333,15 @@ change too, which rebases by 0 and clears *M*\ :sub:`g`)::
 
 where clamp_9 limits to -256 .. 255 and clamp_128 to -128 .. 128. Every
 aligned start *B*\ :sub:`t` = *G*\ :sub:`g` + *O*\ :sub:`t` + 1 is unchanged
-except where clamp_9 acts, and the mark window keeps its place, so no lane
-falls out of it because the reference changed. clamp_9 can act only where
+except where clamp_9 acts, and, except where clamp_128 acts, the mark window
+keeps its place, so no lane falls out of it because the reference changed. clamp_9 can act only where
 two offsets of the group lie more than 255 apart, which a measured group
 reaches only with ``MARK_WINDOW`` of 64 or more and a lane whose marks have
-stopped. clamp_128 acts only after changes whose offsets add up to more than
-128 samples in one direction; the window then moves by the excess. When the change is applied
+stopped. clamp_128 acts only where the new lane's offset lies more than 128
+samples from the window's centre, which a lane that marks inside the window
+cannot, so it takes a stale or seeded offset. The window then moves by the
+excess, and the new reference's marks can fall outside it, so that the group
+counts misses until the next change. When the change is applied
 depends on what the group is doing:
 
 * Measuring (from its first reference mark of a read until the read ends):
