@@ -759,13 +759,15 @@ The final database has no tracker regions, so the room was counted first:
 11,177 to 15,611 free sites around each tracker group (29% to 38%), 39,854
 around the register file and 14,409 around the AXI interface. The goals of
 the ECO's sign-off configuration follow from the patched synthesis, which
-grows the top by 5,711 cells: at most 7,139 cells added (a quarter more for
+grows the top by 6,871 cells: at most 8,589 cells added (a quarter more for
 the repair), no release cell moved, and slack no worse than release 1.1's
 +0.040 ns setup and +0.030 ns hold. The patch registers the filter setting
 in each tracker group, which takes release 1.1's worst path out of the top.
 
-The committed patch changes 217 to 220 of each group's 296 registers, so the
-stage copies 12,594 cells, and their nets overflow the horizontal routing of
-the band above the history and merge SRAMs (run record *Release 1.2 ECO*).
-The room in cells is there; the room in tracks is not, so the patch must
-change fewer release registers.
+Each group decides its own move, so no new net runs between groups, and the
+stage adds about 1,830 cells beside each group. Groups 0, 2 and 3 sit where
+the band runs the full height between SRAMs and has room. Group 1 sits above
+the history SRAMs, next to the register file and the history logic, where
+release 1.1 already fills the horizontal tracks, and the ECO does not route
+there (run record *Release 1.2 ECO*). The room in cells is there, the room
+in tracks is not.

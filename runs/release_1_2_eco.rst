@@ -5,10 +5,10 @@ Release 1.2 adds the automatic reference move (*Interface of reedbuck-rrc*,
 *Reference move*) as a functional ECO of release 1.1's routed top. The
 patches in ``eco/`` change the top's skew tracker and register file only, and
 ``make eco`` brings release 1.1's final top database to the patched
-synthesis (``eco/eco.mk``, ``eco/layout/``). This record covers the first
-attempts. No ECO layout of the committed patch exists yet: its detailed
-route does not close, so release 1.2 has no layout, timing or sign-off
-figures.
+synthesis (``eco/eco.mk``, ``eco/layout/``). No ECO layout of the release 1.2
+patch routes yet. Four forms of the patch and the cone plan were taken to
+detailed routing or to global routing, and all stop beside tracker group 1,
+so release 1.2 has no layout, timing or sign-off figures.
 
 Start
 -----
@@ -20,45 +20,99 @@ the one that release 1.1's sign-off judged::
     a47496d0c0088979bbb8b6c0e883c023aae5d35ef0216ba9cb3db5e2307412a0  build/signoff/rrc_top/layout/final.def
     start DEF equals the release sign-off DEF
 
-Synthesis difference and changed registers
-------------------------------------------
+Patch forms
+-----------
 
-The patched top synthesizes to 28,906 cells against release 1.1's 23,195
-(the Makefile's count, +5,711), and to 4,455 registers against 4,066. The
-comparison of every register, clock gate, macro input and output port between
-the two netlists (``make eco-registers``) finds 962 release registers whose
-next-state function changed, 416 new registers (389 flops and 27 clock
-gates) and none removed.
+The first patch (v4, commit f13eaf4) changed 217 to 220 of each tracker
+group's 296 registers and put one move decision in the tracker for all four
+groups. The committed patch (v5, commit e08f916) keeps the filter's deviation
+in its release form through a measuring base, loads the rebased offsets
+beside the filter, and gives each group its own decision, which walks the
+group's transfer registers two lanes a cycle. Each form was synthesized with
+the top's own recipe and compared register by register with release 1.1
+(``make eco-synth eco-registers``):
 
 .. list-table::
    :header-rows: 1
 
-   * - part
-     - changed registers
-     - cause
-   * - each tracker group (of 296)
-     - 217 to 220
-     - ``skew_offset_q``, ``prior_*_q``, ``base_q``, ``window_low_q``,
-       ``ref_error_q`` and the group's control registers: the registered
-       filter setting, the window offset in every lane's deviation, the
-       rebase, and measuring held off while a move waits
-   * - ``u_axi_regs``
-     - 58
-     - the register decode reaches the new addresses
-   * - ``u_core_regs``
-     - 28
-     - ``REF`` update bits, new read words
-   * - history
-     - 12
-     - the stored lanes in word 4 of a slot (SRAM data inputs)
+   * - form
+     - cells
+     - changed release registers
+     - new registers
+   * - release 1.1
+     - 23,195
+     - 
+     - 
+   * - v4 (``make eco`` at commit 952e112)
+     - 28,906
+     - 962
+     - 416
+   * - step 3: v4 with the measuring base and the rebase beside the filter,
+       filter setting not registered (scratch)
+     - 29,861
+     - 864
+     - 400
+   * - v5, committed (commit e08f916's patch, in a scratch clone)
+     - 30,066
+     - 1,152
+     - 526
+   * - v6: v5 with the rebase walking the transfer registers two lanes a
+       cycle (scratch)
+     - 29,096
+     - 864
+     - 522
 
-Most of each group's state changes function, so the ECO copies most of each
-group's logic. The edit plan (``make eco-cones``) reuses every release net
-whose structure, or proved function, the patched netlist still has: 8,490 of
-16,439 compared pins keep their structure and 4,427 more nets were proved
-equal. It still needs 12,594 new cells (11,188 copied, 1,406 inverters) and
-sweeps 6,972 release cells that nothing reads any more (``make eco`` at
-commit 952e112, the ECO run below).
+v5's 1,152 include the 288 filter registers ``skew_offset_q``, which change
+only because the filter setting is now a register of each group. The cone
+plan puts that register on the release net (next section), so they are not
+copied.
+
+Cone plan
+---------
+
+The plan (``make eco-cones``) reuses every release net whose structure, or
+proved function, the patched netlist keeps, and copies the rest from the
+patched synthesis. Three changes to it (commits a91d228 and 92c8e2c) cut the
+copies:
+
+* A net that the proof finds equal to a release net keeps the release's
+  signal when the patched side is hashed again. Before, a proven net deep in
+  a cone lost its match as soon as nets below it were proven too.
+* A new register that copies a release register every cycle is put on the
+  release net: the release gates behind it keep their places and read the
+  new register, gates shared by several groups are doubled, and the buffers
+  that spread the old net are passed over.
+* Logic of up to eight cells that several groups read is copied into each
+  group, and each new cell starts its placement beside the registers of the
+  group it was made for, not at the core's centre.
+
+.. list-table::
+   :header-rows: 1
+
+   * - form and plan
+     - new cells
+     - cells feeding two or more groups
+   * - v4, plan of commit 952e112 (the ECO run below)
+     - 12,594
+     - 
+   * - v4, plan of commit a91d228
+     - 12,243
+     - 
+   * - step 3, plan of commit 952e112
+     - 8,260
+     - about 1,500
+   * - v5, plan of commit 92c8e2c
+     - 7,866
+     - 32
+   * - v6, plan of commit 92c8e2c
+     - 7,008
+     - 
+
+Each group's share of v5's plan is about 1,830 cells: the rebase into
+``prior_*_q`` about 510, the decision walk about 435, the run counts about
+145, ``window_low_q`` and ``base_q`` about 110 each, and the rest under 60
+each. Group 1's new logic reads 389 release signals and moves 194 release
+pins.
 
 Free sites
 ----------
@@ -91,50 +145,63 @@ group and the register file were counted first (``reports/free_sites.txt``):
      - 14,409
      - 67.7%
 
-The new cells fit: standard-cell area goes from 589,865 to 670,426 um2, 39.9%
-to 45.3% of the row area, and no release cell moved. The routing does not.
+In the ECO run of v4 the new cells fit: standard-cell area went from 589,865
+to 670,426 um2, 39.9% to 45.3% of the row area, and no release cell moved. The
+routing does not fit, with v4 or with any later form.
 
 Mechanism on a stand-in patch
 -----------------------------
 
 The stage was first built and judged on a stand-in patch, the part of the
-real one that registers the filter setting in each group (16 new flops,
-288 changed registers). Its last run passed the sign-off command's frozen,
-equiv, rtl, structure, routing, antenna, placement, slack and electrical
-checks:
+real one that registers the filter setting in each group (16 new flops, 288
+changed registers). The stand-in patch is not part of the project. With the
+plan of commit 952e112 it copied 3,737 cells and its third run passed the
+sign-off command's frozen, equiv, rtl, structure, routing, antenna, placement,
+slack and electrical checks. With the inserted-register step of commit
+a91d228 the plan adds 114 cells instead, and the scratch ECO ran through
+repair, fill and GDS; the sign-off command, run with ``--only`` on that
+layout, passed equiv, slack and electrical:
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - release 1.1
-     - stand-in ECO
+     - stand-in, plan of 952e112
+     - stand-in, plan of a91d228
    * - setup, func, slow (ns)
      - +0.0396
      - +0.1013
+     - +0.0786
    * - hold, func, fast (ns)
      - +0.0305
      - +0.0337
+     - +0.0332
    * - cells added / removed / resized
      - 
      - 5,569 / 4,221 / 0
+     - 230 / 124 / 0
    * - release cells moved
      - 
+     - 0
      - 0
    * - nets rerouted
      - 
      - 14,709
+     - 275
 
-Two changes made it pass. A new cell is first placed at the mean of the pins
-it connects to, which cut the largest move from 1,899 um to 694 um, and the
-registered filter setting takes the release's worst path (the register
-file's ``FILTER_SHIFT`` through a 1.45 ns inverter into ``skew_offset_q``)
-out of the top. The slack of that pass rests on the repair's third round:
-three runs of nearly the same scripts gave -0.006, -0.322 and +0.101 ns.
-The stand-in patch is not part of the project.
+In the first run of the new plan the release's buffers that spread
+``FILTER_SHIFT`` across the band stayed in each group's path, and sign-off
+read -0.070 ns from a group's new filter register through them. Passing over
+those buffers gave the figures above. The routed repair's own estimate read
+0.3 ns more setup slack than the extraction in that first run, so the
+repair's stopping point is not a sign-off figure.
 
-Routing the committed patch
----------------------------
+Routing
+-------
+
+First attempt: v4
+~~~~~~~~~~~~~~~~~
 
 Each idea was judged at the incremental global route first. Overflow is
 counted in tracks above what the routes held, with the worst gcell's demand.
@@ -198,54 +265,134 @@ tracks of overflow). The same settings also varied by about 2% from one
 global route to the next, so the smaller differences above are indicative
 only.
 
+Second attempt: step 3
+~~~~~~~~~~~~~~~~~~~~~~
+
+The step 3 form (8,260 new cells, plan of commit 952e112) left 43,108
+tracks of overflow at the incremental global route, at most 402% near x =
+3,528 um, in a scratch clone. The decision shared by the four groups sat in
+the middle of the die: 569 new nets ran more than 500 um, and 157 nets
+between new cells alone crossed x = 3,500 um.
+
+Third attempt: v5 and the new cone plan
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+v5 takes the decision into each group. All rows below are scratch runs of
+v5 with the stage of commit 92c8e2c and one setting changed by hand, the
+last row with the patch v6 (v5 with the rebase walking the transfer
+registers two lanes a cycle). The detailed routes ran on 8 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - global route (tracks over, share of the die over capacity, worst)
+     - detailed route
+   * - v5, new cells started at the core's centre (plan of a91d228)
+     - 28,783, 5%, 206%
+     - not run
+   * - v5, started beside their group, spread to 0.80 (committed settings)
+     - 13,588, 2%, 184%
+     - 33,012 to 20,534 in 7 iterations on 4 threads, stopped
+   * - spread to 0.65; to 0.55
+     - 12,604; 12,245, 2%, 172%
+     - 0.55: 39,295 to a best of 5,524 (iteration 16), 7,128 after 23
+       iterations, stopped
+   * - spread to 0.75 with a placement overflow target of 0.02; 0.70 with
+       0.05
+     - 15,473; 14,039
+     - not run
+   * - Metal1 added to the signal layers
+     - 12,753
+     - not run
+   * - group 1's new cells started 400 um east of its registers
+     - 14,020
+     - not run
+   * - each new cell moved to the nearest 20 um bin under 70% or 75% full
+     - 13% and 10% of the die over capacity
+     - not run
+   * - every wire destroyed and routed again with release 1.1's layer
+       adjustments
+     - 44,635 (release 1.1 alone: 26,443), 8%, 214%
+     - 49,822, then 445,293 at the second iteration, stopped
+   * - v6 in an interim form that rebases four lanes a cycle (7,504 new
+       cells), spread to 0.80; to 0.55
+     - 11,660; 10,384, 2%, 164%
+     - 0.55: 37,506 to a best of 5,167 (iteration 18), 5,240 after 28
+       iterations, stopped
+   * - v6 (7,008 new cells), spread to 0.80; to 0.55
+     - 13,110; 10,851, 2%, 165%
+     - not run
+
+The full reroute counts overflow as the sum over the congestion report,
+which reads 26,443 for release 1.1 itself, whose detailed route closed.
+
+Cause
+~~~~~
+
+Since v5, the new logic stays with its own group, and groups 0, 2 and 3 come
+close to routing. Group 1 does not. Its registers lie at x = 2,530 to
+2,800 um, in the stretch of the band above the history SRAMs where the
+register file (x = 2,090 to 3,080 um) and the history logic (x = 2,580 to
+3,310 um) also sit, and where release 1.1 already runs 1,005 nets across
+the cut at x = 2,750 um. The band there is 221 um tall, which at the 0.42 um
+pitch gives about 1,050 tracks on Metal3 and Metal5 together, before the
+power grid's share (an estimate, not a count of the database's tracks). In the v5 run with the committed settings:
+
+* 9,953 of the 11,189 tracks of overflow in the congestion report lie at x =
+  2,400 to 3,000 um, 534 beside group 2 and little elsewhere. 95% of the
+  overflow is horizontal.
+* The group's new logic is about 1,830 cells, which read 389 release signals
+  and move 194 release pins. The ECO adds 239 nets to the cut at
+  x = 2,750 um.
+* With the new cells, bins of 100 by 50 um at x = 2,500 to 2,900 um hold 84
+  to 93% cell area, against 40 to 65% at x = 3,000 to 3,300 um.
+* At the end of the detailed route at a spread of 0.55, 4,076 of the 7,649
+  violations lie at x = 2,600 to 2,800 um, 2,343 more at x = 1,800 to 2,600
+  and 2,800 to 3,000 um, and 878 over merge SRAM 2 (x = 3,400 to 4,000 um).
+  Nearly all are shorts and spacing on Metal2 to Metal5.
+
+The pictures come from ``make eco-picture`` on the edit stage of the v5 run
+with the committed settings (``ECO_PICTURE_AREA`` 1900,0,3500,360 for the
+second). Release cells are grey, new cells red, SRAMs and partitions blue, and
+gcells that the global route overfills hatched yellow:
+
+.. image:: release_1_2_eco_band.png
+   :alt: the top's logic band after the ECO's placement, with each group's new cells beside it and the overflow beside group 1
+
+.. image:: release_1_2_eco_group1.png
+   :alt: close-up of x = 1,900 to 3,500 um: group 1's new cells above the history SRAMs, where the overflow lies
+
+Spreading the new cells further lengthens their wires across the same cuts,
+and the settings above move the overflow by 10% at most, about as much as
+two runs of nearly the same input differ. v6 takes 860 cells off the plan,
+and its overflow and detailed route are no better than v5's. By that estimate the layout needs
+the new logic beside group 1 to be about half as large, or tracks that this
+floorplan does not have.
+
 What was not run
 ----------------
 
 With no routed ECO database, the routed repair, the fill and GDS merge, the
 sign-off command on ``signoff/rrc_top_eco.toml`` (frozen table and goals
 included), the hand-off views and every project check on the ECO layout were
-not run. The frozen exception list (``signoff/rrc_top_eco.frozen.toml``) is
-empty.
+not run for the release 1.2 patch. The frozen exception list
+(``signoff/rrc_top_eco.frozen.toml``) is empty. v6 was not taken further
+than the bench and the detailed route above, and it is not committed.
 
 Next
 ----
 
-The ECO needs fewer changed release registers, not other router settings. A
-change anywhere in a register's cone costs nearly the whole cone, so the aim
-is to leave each large cone's function exactly as released. Trial forms of
-the RTL patch, each synthesized and planned by ``make eco-synth eco-registers
-eco-cones`` in a scratch copy (not committed), gave:
+Router and placement settings are spent. What is left is the size of the new
+logic beside group 1, or the floorplan itself:
 
-.. list-table::
-   :header-rows: 1
-
-   * - form
-     - changed release registers
-     - cells
-     - cells the plan copies
-   * - committed patch
-     - 962
-     - 28,906
-     - 12,594
-   * - the filter setting registered on the existing net, nothing else
-     - 288
-     - 23,393
-     - 3,737
-   * - lane in force kept in the register file's ``ref_lane``, the window
-       offset applied through a measuring base for ``raw_q`` and
-       ``ref_error_q`` so that the filter's deviation stays release 1.1's,
-       measuring not blocked during a rebase, rebase beside the filter into
-       ``prior_*_q``, filter setting not registered
-     - 864
-     - 29,861
-     - 8,263
-
-The last form passed the twelve bench runs at seed 1 in the simulator, and
-six of the new runs at seeds 2 and 3, but it departs from the interface note
-where ``MARK_WINDOW`` + \|*W*\| >= 256 and it does not register the filter
-setting, whose own cone costs 3,737 cells. Its largest copied cone left is the
-rebase choice in front of ``prior_*_q`` (about 2,000 cells), which a rebase
-through the history's seed path would avoid. The other ways out give up the
-ECO's premise: re-placing the top's standard cells (release 1.1's flow routes
-the top in 95 s from clean guides) or moving SRAMs to widen the band between
-x = 1,700 and 4,400 um.
+* A smaller patch. The decision walk (about 435 cells a group) and the rebase
+  (about 510 in v5) are the largest parts. They could share their
+  subtractors, and the rebase could take one lane a cycle where the budget
+  to the first mark of j + 1 allows it (three cycles of margin with a history
+  store in v5). Neither halves the group's share on its own.
+* A new layout of the top instead of an ECO: re-placing the top's standard
+  cells with the partitions and SRAMs where they are (release 1.1's flow
+  routes the top in 95 s from clean guides), or moving the history SRAMs to
+  widen the band beside group 1. Either gives up the frozen placement of
+  release 1.1 that the ECO's sign-off configuration keeps.

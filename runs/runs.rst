@@ -249,6 +249,26 @@ for the top.
      - 10,954
      - 670,426 (cells only)
      - *Release 1.2 ECO*
+   * - top ECO on release 1.1's database, stand-in patch, plan with the
+       inserted register (scratch, stage of commit a91d228)
+     - finish, sign-off (equiv, slack, electrical)
+     - +0.079 (sign-off)
+     - 0
+     - +0.033 (sign-off)
+     - not recorded
+     - 0
+     - not recorded
+     - *Release 1.2 ECO*
+   * - top ECO of patch v5, new cells started beside their group and spread
+       to 0.55 (scratch, stage of commit 92c8e2c)
+     - detailed route, stopped after 23 iterations
+     - not reached
+     - not reached
+     - not reached
+     - 0 edges short (12,245 tracks over the least)
+     - best 5,524, 7,128 at the stop
+     - not recorded
+     - *Release 1.2 ECO*
 
 Top runs 1 to 6 give slack after the clock trees, since they stop at global
 route. Sign-off figures are in *Partition from placement to GDS* and

@@ -24,15 +24,15 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "release 1.2 changes the skew tracker and the register file: the old cones of the changed registers are removed, some release cells are resized in place for timing, and the new flops and clock gates join the clock tree"
 
 # GOALS
-# Set before the ECO's run. The patched top synthesizes to 5,711 cells more
-# than release 1.1 (28,906 against 23,195), and a quarter of that is allowed
+# Set before the ECO's run. The patched top synthesizes to 6,871 cells more
+# than release 1.1 (30,066 against 23,195), and a quarter of that is allowed
 # for the repair. No release cell may move, and the slack may be no worse
 # than release 1.1's sign-off figures (setup at the slow corner, hold at the
 # fast one), since the patch registers the filter setting that carried the
 # release's worst path.
 [[goal]]
 figure = "cells_added"
-max = 7139
+max = 8589
 
 [[goal]]
 figure = "cells_moved"
