@@ -293,7 +293,7 @@
      reg_write(12'h000, 32'h0);
      reg_write(12'h024, 32'hFFFF_FFFF);
      reg_write(12'h204, 32'hFFFF_FFFF);
-@@ -1967,6 +2021,671 @@
+@@ -1967,6 +2021,675 @@
      reg_read(12'h020, value_scratch);
    endtask
  
@@ -636,12 +636,16 @@
 +    step("a byte write for group 1 that carries group 0's stale lane");
 +    reg_write(12'h010, (stale & 32'h0000_0007) | 32'h0000_00C0, 4'h1);
 +
++    // The move reaches REF about 14 vectors after the vector that times the
++    // codeword out, a delay of this design that the interface does not give.
++    // A write reaches the core only on every second core cycle, so the two
++    // writes start one vector apart.
 +    for (int k = 1; k < 3; k++) begin
 +      step($sformatf("group 1 changed by the host in the cycle of group 0's move from lane %0d", dead[k]));
-+      close = first + 64 * (deaths[k] + 3) + skews[dead[k]] + window_offsets[k] + 16 + 1;
-+      wait_position(0, close - 4 + k);
-+      reg_write(12'h010, 32'h0000_0080 | (32'(k) << 4), 4'h1);
-+      $display("REF write complete with %0d vectors of group 0 at the pins, window closing at %0d",
++      close = first + 64 * (deaths[k] + 3) + skews[dead[k]] + window_offsets[k] + 16 + 4 + 1;
++      wait_position(0, close + 10 + k);
++      reg_write(12'h010, 32'h0000_0080 | (32'(k) << 4), 4'h1, 0);
++      $display("REF write complete with %0d vectors of group 0 at the pins, time-out at %0d",
 +               accepted_sizes[0], close);
 +    end
 +    wait_position(0, first + 64 * (count - 2));
@@ -965,7 +969,7 @@
    // SPEED EXTREMES
  
    task automatic test_speed();
-@@ -2004,6 +2723,7 @@
+@@ -2004,6 +2727,7 @@
        "speed": return 600.0;
        "resets", "coefficients", "offsets": return 300.0;
        "lead_sweep": return 400.0;
@@ -973,7 +977,7 @@
        "workload": return 120.0;
        default: return 200.0;
      endcase
-@@ -2028,6 +2748,16 @@
+@@ -2028,6 +2752,16 @@
        "coefficients": test_coefficients();
        "merge": test_merge();
        "speed": test_speed();
@@ -990,7 +994,7 @@
        default: fail({"no test named ", name});
      endcase
    endtask
-@@ -2040,6 +2770,7 @@
+@@ -2040,6 +2774,7 @@
        reported++;
      end
      $display("FIGURE cycles %0d", core_cycle);
@@ -998,7 +1002,7 @@
      $display("words checked %0d, mismatches %0d, errors %0d", model.words_checked, model.mismatches, errors);
      if (errors == 0 && model.mismatches == 0) $display("BENCH PASS");
      else $display("BENCH FAIL");
-@@ -2081,6 +2812,8 @@
+@@ -2081,6 +2816,8 @@
      void'($value$plusargs("test=%s", test_name));
      void'($value$plusargs("seed=%d", seed));
      void'($value$plusargs("verbose=%d", verbose));
