@@ -323,6 +323,12 @@ registers two lanes a cycle). The detailed routes ran on 8 threads.
    * - v6 (7,008 new cells), spread to 0.80; to 0.55
      - 13,110; 10,851, 2%, 165%
      - not run
+   * - v5 with the window offset held within ``MARK_WINDOW`` so that
+       ``raw_q`` keeps its release function (7,961 new cells; group 1 moves
+       130 release pins instead of 194 but gains 52 cells for the clamp),
+       spread to 0.80
+     - 16,575, 2%, 204%
+     - not run
 
 The full reroute counts overflow as the sum over the congestion report,
 which reads 26,443 for release 1.1 itself, whose detailed route closed.
@@ -387,10 +393,12 @@ Router and placement settings are spent. What is left is the size of the new
 logic beside group 1, or the floorplan itself:
 
 * A smaller patch. The decision walk (about 435 cells a group) and the rebase
-  (about 510 in v5) are the largest parts. They could share their
-  subtractors, and the rebase could take one lane a cycle where the budget
-  to the first mark of j + 1 allows it (three cycles of margin with a history
-  store in v5). Neither halves the group's share on its own.
+  (about 510 in v5) are the largest parts. v6 rebases through the walk and
+  takes 860 cells off the plan, and holding the window offset within
+  ``MARK_WINDOW`` keeps ``raw_q`` as released but costs as much in its clamp,
+  and the bench reaches offsets beyond ``MARK_WINDOW`` in normal runs (a
+  scratch variant failed ``registers,ref_resync,change_counts`` against the
+  model). Neither route halves the group's share.
 * A new layout of the top instead of an ECO: re-placing the top's standard
   cells with the partitions and SRAMs where they are (release 1.1's flow
   routes the top in 95 s from clean guides), or moving the history SRAMs to
