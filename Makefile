@@ -390,7 +390,7 @@ signoff: FORCE
 	$(SIGNOFF) run signoff/rrc_top.toml -j $(SIGNOFF_JOBS)
 	$(MAKE) eco
 	$(SIGNOFF) run signoff/rrc_top_eco.toml -j $(SIGNOFF_JOBS)
-	$(MAKE) views-eco $(PROJECT_CHECKS_ECO)
+	$(MAKE) -k views-eco $(PROJECT_CHECKS_ECO)
 
 clean:
 	rm -rf $(BUILD)/rrc_group $(BUILD)/rrc_top $(BUILD)/rrc_top_eco $(BUILD)/bench $(BUILD)/ci $(BUILD)/signoff

@@ -7,6 +7,7 @@ ECO_LEVEL   = rrc_top
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
 ECO_TREES   = rtl model tb
 ECO_THREADS = 4
+ECO_ROUTE_THREADS = 8
 
 # The comparisons walk sets of net names, whose order follows Python's string
 # hash, so the seed is fixed for the plan to repeat exactly.
@@ -144,6 +145,11 @@ eco_inputs_route  = $(ECO)/edit.odb $(PLATFORM_DIR)/rcx_patterns.rules $(wildcar
 eco_inputs_repair = $(ECO)/route.odb $(wildcard $(PNR_HOOK_DIR)/eco_repair.tcl)
 eco_inputs_finish = $(ECO)/eco.odb $(PLATFORM_DIR)/sg13g2.map flow/merge_gds.py $(VIEWS)/$(PARTITION).gds
 
+# The detailed route is the longest stage and its result follows the thread
+# count, which is therefore fixed apart from the other stages'.
+eco_threads_route = $(ECO_ROUTE_THREADS)
+eco_threads = $(or $(eco_threads_$(1)),$(ECO_THREADS))
+
 ECO_COMMON = eco/layout/common.tcl eco/eco.mk $(LAYOUT_COMMON) flow/$(ECO_LEVEL).cfg.tcl
 
 eco_env = $(call layout_env,$(ECO_LEVEL)) BUILD_DIR=$(ECO) THREADS=$(ECO_THREADS) \
@@ -152,11 +158,11 @@ eco_env = $(call layout_env,$(ECO_LEVEL)) BUILD_DIR=$(ECO) THREADS=$(ECO_THREADS
 # $(call eco_stage,STAGE)
 define eco_stage
 $(ECO)/$(1).inputs: FORCE $(filter $(ECO)/%,$(eco_inputs_$(1)))
-	@$$(call layout_stamp,$(eco_script_$(1)) $(ECO_COMMON) $(eco_inputs_$(1)),$(ECO_THREADS))
+	@$$(call layout_stamp,$(eco_script_$(1)) $(ECO_COMMON) $(eco_inputs_$(1)),$(call eco_threads,$(1)))
 
 $(ECO)/$(eco_output_$(1)).odb: $(ECO)/$(1).inputs
 	@echo "eco $(1)" && mkdir -p $(ECO)/logs && start=$$$$(date +%s) && \
-	if $$(eco_env) $(PNR) -exit $(eco_script_$(1)) > $(ECO)/logs/$(1).log 2>&1; then \
+	if $$(eco_env) THREADS=$(call eco_threads,$(1)) $(PNR) -exit $(eco_script_$(1)) > $(ECO)/logs/$(1).log 2>&1; then \
 	echo "wall $$$$(( $$$$(date +%s) - start )) s" | tee -a $(ECO)/logs/$(1).log; \
 	else tail -20 $(ECO)/logs/$(1).log; exit 1; fi
 

@@ -41,11 +41,13 @@ set eco_max_displacement {1000 200}
 # cells crowd the routing there: the stand-in patch's 3,760 left 2,724
 # detailed-route violations where they piled up. The global placer therefore
 # spreads the new cells from their seeds to this density first, among the
-# locked release. On release 1.2's patch the global route's overflow grew
-# with the spread, since each new net got longer: 48,600 tracks at 0.50,
-# 40,600 at 0.65, 36,800 at 0.80 and 41,600 at 0.90. An empty value
-# legalizes the seeds alone.
-set eco_spread_density 0.80
+# locked release. With the first patch the global route's overflow grew with
+# the spread, since each new net got longer (48,600 tracks at 0.50, 36,800
+# at 0.80). With the committed patch, whose new cells start beside their own
+# group, 0.55 gave the fewest detailed-route violations: a best of 5,524,
+# against 20,534 after seven iterations at 0.80. An empty value legalizes
+# the seeds alone.
+set eco_spread_density 0.55
 
 # A new flop or gate joins the nearest leaf net of its clock that drives
 # fewer pins than sign-off's fanout limit.

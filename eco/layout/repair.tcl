@@ -3,6 +3,19 @@ set ::clock_tree_built 1
 source [file join [file dirname [info script]] common.tcl]
 
 read_db $eco_dir/route.odb
+set report_dir $eco_dir/reports
+
+# A route with violations has no parasitics, so the repair is not run and
+# the route goes to the finish stage as it is.
+set file [open $report_dir/route_violations.txt]
+set route_violations [string trim [read $file]]
+close $file
+if {$route_violations > 0} {
+    puts "routed repair not run: the route left $route_violations violations"
+    save_stage eco
+    exit
+}
+
 read_constraints
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -59,7 +72,6 @@ set eco_hook $::env(HOOK_DIR)/eco_repair.tcl
 if {![file exists $eco_hook]} {
     error "no routed repair: $eco_hook is missing"
 }
-set report_dir $eco_dir/reports
 file delete -force $report_dir/eco_drc.rpt
 set masters [dict create]
 foreach inst [$block getInsts] {

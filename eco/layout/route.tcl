@@ -43,16 +43,23 @@ for {set round 0} {$round < 3} {incr round} {
 check_placement
 
 write_db $eco_dir/route.odb
+set file [open $report_dir/route_violations.txt w]
+puts $file $violations
+close $file
 
 # ROUTED TIMING
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $eco_dir/route.spef
-foreach corner $corners {
-    scale_spef $eco_dir/route.spef $corner $eco_dir/route.$corner.spef
-    read_spef -corner $corner $eco_dir/route.$corner.spef
-}
-report_stage route
-
+# A route that does not close is kept, and the ECO goes on from it to the
+# release's fill and GDS, so that sign-off can judge the layout (run record
+# Release 1.2 ECO). Extraction refuses a layout with shorts, so such a route
+# has no routed timing here.
 if {$violations > 0} {
-    error "detailed route left $violations violations"
+    puts "detailed route left $violations violations: no routed timing, and the ECO goes on from this route"
+} else {
+    extract_parasitics -ext_model_file $rcx_rules
+    write_spef $eco_dir/route.spef
+    foreach corner $corners {
+        scale_spef $eco_dir/route.spef $corner $eco_dir/route.$corner.spef
+        read_spef -corner $corner $eco_dir/route.$corner.spef
+    }
+    report_stage route
 }
