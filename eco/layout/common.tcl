@@ -66,6 +66,12 @@ set eco_macro_penalty 2000.0
 set eco_isolate_loads ""
 set eco_isolate_master sg13g2_buf_2
 
+# The detailed route rests once its starts stop gaining at a pace that would
+# close it within the time limit. The release's 1,800 s ended the ECO's route
+# after 441 s at 5,250 violations; with this limit it went on for 672 s to
+# 4,661.
+set route_time_limit 10800
+
 # Rounds of the routed repair at most
 set eco_repair_rounds 3
 
