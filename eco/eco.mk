@@ -184,7 +184,8 @@ $(ECO)/report.txt: $(ECO)/finish.odb eco/layout/report.tcl
 
 # PICTURE
 # A stage's database over the top's logic band, with the new cells and the
-# edit's global-route overflow marked. ECO_PICTURE_AREA is in um.
+# edit's global-route overflow marked, and from the route on the detailed
+# route's violations too. ECO_PICTURE_AREA is in um.
 ECO_PICTURE_STAGE ?= edit
 ECO_PICTURE_AREA  ?= 0,0,6652,360
 
@@ -194,7 +195,8 @@ $(ECO)/pictures/%.png: $(ECO)/%.odb eco/layout/boxes.tcl eco/picture.py
 	ECO_PICTURE_STAGE=$* $(eco_env) $(PNR) -exit eco/layout/boxes.tcl > $(ECO)/logs/boxes_$*.log 2>&1 || \
 		{ tail -20 $(ECO)/logs/boxes_$*.log; exit 1; }
 	klayout -zz -r eco/picture.py -rd boxes=$(ECO)/pictures/$*.boxes \
-		-rd congestion=$(ECO)/reports/edit_congestion.rpt -rd image=$@ -rd area=$(ECO_PICTURE_AREA)
+		-rd congestion=$(ECO)/reports/edit_congestion.rpt -rd image=$@ -rd area=$(ECO_PICTURE_AREA) \
+		-rd violations=$(if $(filter start edit,$*),,$(ECO)/reports/route_drc.rpt)
 
 # FROZEN EXCEPTIONS
 # CI reads the configuration without the layout, so the exceptions that the
