@@ -427,8 +427,12 @@ release 1.2. A ``WINDOW`` write applies at once, also to a window that is
 open, as the interface note now states for both releases. Nothing changes at
 the pins, in the outline or in the power and
 clock plans, since the change is an ECO of the released top. Its ECO database
-does not route yet, so no view of release 1.2 exists, and every view and
-figure in this note is release 1.1's.
+does not route clean (run record *Release 1.2 ECO*), so release 1.2 is not
+signed off. ``make views-eco`` writes the same set of views from that
+database into ``build/rrc_top_eco/handoff/rrc_top/views``, and their SDC pass the same
+check against their sources, but they describe a layout with shorts and
+unrepaired timing and are not for the chip. Every view and figure in this
+note is release 1.1's.
 
 Runs
 ----

@@ -6,9 +6,12 @@ Release 1.2 adds the automatic reference move (*Interface of reedbuck-rrc*,
 patches in ``eco/`` change the top's skew tracker and register file only, and
 ``make eco`` brings release 1.1's final top database to the patched
 synthesis (``eco/eco.mk``, ``eco/layout/``). No ECO layout of the release 1.2
-patch routes yet. Four forms of the patch and the cone plan were taken to
-detailed routing or to global routing, and all stop beside tracker group 1,
-so release 1.2 has no layout, timing or sign-off figures.
+patch routes clean. Four forms of the patch and the cone plan were taken to
+detailed routing or to global routing, and then the router's own means, and
+all stop beside tracker group 1. As the requirements provide for a target
+that three well-founded attempts miss, the ECO now goes on from its best
+routed database, 4,661 router violations, to fill, GDS and sign-off, and
+release 1.2 is not signed off.
 
 Start
 -----
@@ -234,7 +237,7 @@ row ran an earlier version of the RTL patch.
    * - every wire destroyed and rerouted with release 1.1's layer adjustments
      - 12% of the die over capacity, 2,632 gcell edges short
      - not run
-   * - spread to 0.80, no isolation buffers (committed settings)
+   * - spread to 0.80, no isolation buffers (the settings of commit 952e112)
      - 36,751, 213%
      - 71,802 to 10,826 violations in 920 s, then the router stopped:
        the layout does not close
@@ -291,7 +294,7 @@ registers two lanes a cycle). The detailed routes ran on 8 threads.
    * - v5, new cells started at the core's centre (plan of a91d228)
      - 28,783, 5%, 206%
      - not run
-   * - v5, started beside their group, spread to 0.80 (committed settings)
+   * - v5, started beside their group, spread to 0.80 (the settings of commit 92c8e2c)
      - 13,588, 2%, 184%
      - 33,012 to 20,534 in 7 iterations on 4 threads, stopped
    * - spread to 0.65; to 0.55
@@ -343,7 +346,7 @@ register file (x = 2,090 to 3,080 um) and the history logic (x = 2,580 to
 3,310 um) also sit, and where release 1.1 already runs 1,005 nets across
 the cut at x = 2,750 um. The band there is 221 um tall, which at the 0.42 um
 pitch gives about 1,050 tracks on Metal3 and Metal5 together, before the
-power grid's share (an estimate, not a count of the database's tracks). In the v5 run with the committed settings:
+power grid's share (an estimate, not a count of the database's tracks). In the v5 run with the settings of commit 92c8e2c:
 
 * 9,953 of the 11,189 tracks of overflow in the congestion report lie at x =
   2,400 to 3,000 um, 534 beside group 2 and little elsewhere. 95% of the
@@ -359,7 +362,7 @@ power grid's share (an estimate, not a count of the database's tracks). In the v
   Nearly all are shorts and spacing on Metal2 to Metal5.
 
 The pictures come from ``make eco-picture`` on the edit stage of the v5 run
-with the committed settings (``ECO_PICTURE_AREA`` 1900,0,3500,360 for the
+with the settings of commit 92c8e2c (``ECO_PICTURE_AREA`` 1900,0,3500,360 for the
 second). Release cells are grey, new cells red, SRAMs and partitions blue, and
 gcells that the global route overfills hatched yellow:
 
@@ -376,15 +379,181 @@ and its overflow and detailed route are no better than v5's. By that estimate th
 the new logic beside group 1 to be about half as large, or tracks that this
 floorplan does not have.
 
+Fourth attempt: the router's own means
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The router names its own cures, so these were tried on v5 with the stage of
+commit de379a4 (new cells spread to 0.55), each judged at the detailed route
+on 8 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+   * - settings of commit de379a4 (``make eco``)
+     - 5,250 violations after 441 s. The router rested after three starts
+       (6,213, 5,854 and 5,250) and said that at this pace it would need
+       3,370 s more than the release's 1,800 s limit left it.
+   * - route time limit 10,800 s (committed in 33b76d2)
+     - 4,661 violations after 672 s (starts 4,822, 4,822, 4,658). The
+       router rested again, now wanting 14,870 s more.
+   * - wires allowed off the tracks (scratch)
+     - a best of 4,822 during the route, 5,035 at its end
+   * - the router's own netlist update: release 1.1's database given the
+       netlist of the ECO's edit (scratch)
+     - 2,723 release cells moved, 11% of the die over capacity at the
+       global route, up to 480%. Not routed.
+   * - the new logic repaired on placement estimates before the route,
+       release cells locked and untouched (scratch)
+     - the repair added 2,449 cells and took setup at the estimate from
+       -24.5 to -0.99 ns, but the global route's overflow rose to 15,412
+       tracks and the router rested after one start at 10,675 violations
+   * - each new flop's clock net picked again at its legal place (59 flops
+       took another net; scratch)
+     - 5,258 violations
+
+Two runs of nearly the same layout differ by about 600 violations, so only
+the time limit is taken as a gain. The repair before the route would halve
+the slack and electrical misses below but doubles the route's violations, so
+it is left out of the best database.
+
+Best routed database
+--------------------
+
+``make eco`` at commit 33b76d2 is the database that release 1.2 goes on
+from. The route stage keeps a route that does not close and records its
+violations, the repair stage passes it on unrepaired, because the router's
+extraction refuses a layout with shorts (RCX-0577), and the release's own
+finish stage fills it and merges the GDS. From ``build/rrc_top_eco/report.txt``::
+
+    EDIT
+      new cells 7866
+      new flops 496
+      new clock gates 30
+      release pins moved 1474
+      swept cells 2215
+      unchanged cells moved 0
+      nets rerouted 11180
+    FINAL AGAINST THE RELEASE (fill aside)
+      cells added 8392
+      cells removed 2215
+      cells resized 0
+      release cells moved 0
+
+The incremental global route leaves 12,245 tracks of overflow (2% of the die,
+at most 172%). The detailed route ends at 4,661 violations: 1,401 spacing and
+895 shorts on Metal5, 564 shorts and 286 spacing on TopMetal1, 522 shorts on
+Metal2, 325 shorts on Metal4 and the rest under 200 each. By place:
+
+.. list-table::
+   :header-rows: 1
+
+   * - x (um)
+     - violations
+   * - 0 to 1,800
+     - 204
+   * - 1,800 to 2,400 (over merge SRAM 1)
+     - 476
+   * - 2,400 to 2,600
+     - 334
+   * - 2,600 to 2,800 (tracker group 1)
+     - 2,509
+   * - 2,800 to 3,000
+     - 557
+   * - 3,000 to 3,400
+     - 20
+   * - 3,400 to 4,200 (over merge SRAM 2)
+     - 523
+   * - 4,200 to 6,652
+     - 10
+
+The pictures come from ``make eco-picture ECO_PICTURE_STAGE=final`` on that
+database. The detailed route's violations are black, drawn at least 3 um
+wide, and the colours are otherwise those above:
+
+.. image:: release_1_2_eco_route_band.png
+   :alt: the top's logic band of the best routed ECO, with the route's violations beside group 1 and over the SRAMs on either side
+
+.. image:: release_1_2_eco_route_group1.png
+   :alt: close-up of x = 1,900 to 3,500 um of the best routed ECO
+
+Sign-off of the best routed database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off command ran on ``signoff/rrc_top_eco.toml`` with that database
+at commit 46a40c7, whole and with ``--record`` (20:10 to 20:58 UTC on 8
+jobs): SIGNOFF OPEN, 23 checks passed, and every check that failed is one of
+the rows of ``tb/pending`` that the unclosed route explains::
+
+    PASS  frozen       7 of 7 items passed, 211 s
+    PASS  equiv        6 of 6 items passed, 354 s
+    OPEN  lvs          11 of 12 items passed, 644 s
+            fail shorts: 212 shorts: ...
+    PASS  gatesim      24 of 24 items passed, 1516 s
+    OPEN  drc          3 of 11 items passed, 2751 s
+    SIGNOFF OPEN rrc_top_eco (not signed off): 23 passed; open: routing,
+    antenna, drc, lvs, slack, clocks, electrical, goals; not applicable:
+    rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result on the best routed database
+   * - frozen
+     - pass: 8,392 cells added, 2,215 removed, 0 resized, 0 release cells
+       moved; the removed cells and the 526 new flops and clock gates are
+       the listed exceptions
+   * - equiv, rtl, gatesim
+     - pass: the ECO netlist equals the patched RTL, and all twelve bench
+       entries pass on it from four start states
+   * - bench, mutants, coverage, crossings, structure, placement, grid,
+       macros, power, IR, parasitics, corners, SDC, constrained,
+       exceptions, levels
+     - pass (power 211.4 mW)
+   * - routing
+     - 5,630 violations of the router's checker, 2,147 of them shorts
+   * - drc
+     - 2,168 (1,382 Metal5 spacing, 235 TopMetal1 spacing, 211 Metal4
+       spacing, 202 Metal2 spacing, 121 Metal3 spacing and 17 others)
+   * - lvs
+     - 212 shorts
+   * - antenna
+     - 248 nets over the ratio, unrepaired
+   * - slack
+     - setup -30.47 ns and hold -1.63 ns at the slow corner, recovery
+       -6.32 ns from the core reset synchronizer to a merge slice register
+       (the cause of that one was not traced)
+   * - electrical
+     - 1,744 pins over the slew limit, 164 over capacitance and 332 over
+       fanout at the slow corner, nearly all on the new logic's unbuffered
+       nets
+   * - clocks
+     - clock slew up to 1,295 ps at 434 pins behind the new clock gates,
+       port skew 1.88 ns in shift mode
+   * - goals
+     - cells added 8,392 (at most 8,589) and none moved pass; setup and
+       hold fail with the slack
+
+The hand-off views of that database (``make views-eco``) were written and
+their SDC passed the check against their sources (40 of 40). The project's
+checks on the ECO layout (``make own-checks-eco`` and the floorplan checks)
+gave: floorplan and scan checks of both levels, four-state reset, scan shift
+of all chains, utilization and Gray buses pass; clock tree (slow insertion
+5.314 ns, skew 2.887 ns) and flat timing (func slow setup -30.507 ns) fail
+with the unrepaired logic; the latency check fails on four tracks in the
+two-state run with lane 5 leading, a fault of the patched RTL's start state
+that is still open (README); the speed-extreme run is listed in the README.
+
 What was not run
 ----------------
 
-With no routed ECO database, the routed repair, the fill and GDS merge, the
-sign-off command on ``signoff/rrc_top_eco.toml`` (frozen table and goals
-included), the hand-off views and every project check on the ECO layout were
-not run for the release 1.2 patch. The frozen exception list
-(``signoff/rrc_top_eco.frozen.toml``) is empty. v6 was not taken further
-than the bench and the detailed route above, and it is not committed.
+The routed repair was not run on the best routed database, since the
+router's extraction refuses its shorts. Antennas were not repaired, because
+the router leaves them while its route is far from closing. v6 was not taken
+further than the bench and the detailed route above, and it is not
+committed.
 
 Next
 ----

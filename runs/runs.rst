@@ -269,6 +269,17 @@ for the top.
      - best 5,524, 7,128 at the stop
      - not recorded
      - *Release 1.2 ECO*
+   * - top ECO of patch v5, best routed database: new cells spread to 0.55,
+       route time limit 10,800 s, route kept unclosed and unrepaired
+       (``make eco`` at commit 33b76d2, signed off at commit 46a40c7)
+     - finish, sign-off OPEN (23 checks pass)
+     - -30.471 (sign-off)
+     - -17,570 (sign-off)
+     - -0.643 (sign-off)
+     - 0 edges short (12,245 tracks over the least)
+     - 4,661 (sign-off's check: 5,630, 2,147 shorts)
+     - 675,310 (cells only)
+     - *Release 1.2 ECO*
 
 Top runs 1 to 6 give slack after the clock trees, since they stop at global
 route. Sign-off figures are in *Partition from placement to GDS* and

@@ -31,3 +31,19 @@ rrc_top,setup_slack_ns,0.03959
 rrc_top,synth_cells,23195
 rrc_top,timed_endpoints,27527
 rrc_top,wire_length_um,4.99639e+06
+rrc_top_eco,bench_cycles,7783
+rrc_top_eco,bench_samples_per_cycle,32
+rrc_top_eco,bench_samples_per_ready_cycle,32
+rrc_top_eco,cell_area_um2,675305
+rrc_top_eco,core_area_um2,8.57938e+06
+rrc_top_eco,die_area_um2,8.69981e+06
+rrc_top_eco,excepted_endpoints,40
+rrc_top_eco,exceptions,6
+rrc_top_eco,hold_slack_ns,-1.63365
+rrc_top_eco,max_delays_ns,5
+rrc_top_eco,period_ns,8.68
+rrc_top_eco,power_mw,211.405
+rrc_top_eco,setup_slack_ns,-30.4706
+rrc_top_eco,synth_cells,30066
+rrc_top_eco,timed_endpoints,30563
+rrc_top_eco,wire_length_um,5.76412e+06
