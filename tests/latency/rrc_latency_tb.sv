@@ -145,6 +145,7 @@ module rrc_latency_tb;
   // first_mark + k * SPAN, LEAD vectors earlier on the leading lane.
   logic [3:0]  rx_valid;
   logic [63:0] rx_data [4];
+  logic        rx_start;                 // resets released, vectors follow
   int          first_mark = -1;
   int          vector_count [4];
   real         drive_time [4][8][16];   // codewords 1 to 15
@@ -178,7 +179,7 @@ module rrc_latency_tb;
 
     always @(posedge rx_clk[g]) begin
       #(INPUT_DELAY);
-      if (rx_valid[g] || core_rst_n === 1'b1) begin
+      if (rx_valid[g] || rx_start === 1'b1) begin
         rx_valid[g] = 1'b1;
         for (int i = 0; i < 8; i++) begin
           rx_data[g][8*i +: 8] = sample_of(i, vector_count[g]);
@@ -209,6 +210,7 @@ module rrc_latency_tb;
   real latency [4][8];
   int  measured [4][8];
   int  waiting [4][8];               // codeword awaited, 0 for none
+  int  timed_out [4][8];             // first codeword that timed out, 0 for none
 
   initial begin
     for (int g = 0; g < 4; g++) begin
@@ -216,6 +218,7 @@ module rrc_latency_tb;
         latency[g][i] = 0.0;
         measured[g][i] = 0;
         waiting[g][i] = 0;
+        timed_out[g][i] = 0;
       end
     end
   end
@@ -251,6 +254,9 @@ module rrc_latency_tb;
             waiting[g][i] = 0;
           end else if (cycles > TIMEOUT) begin
             latency[g][i] = TIMEOUT;
+            if (timed_out[g][i] == 0) begin
+              timed_out[g][i] = waiting[g][i];
+            end
             measured[g][i] = waiting[g][i];
             waiting[g][i] = 0;
           end
@@ -263,9 +269,10 @@ module rrc_latency_tb;
   int failed;
 
   initial begin
-    core_rst_n = 1'b0;
-    cfg_rst_n = 1'b0;
-    {rx_rst_n3, rx_rst_n2, rx_rst_n1, rx_rst_n0} = 4'b0000;
+    rx_start = 1'b0;
+    core_rst_n = 1'b1;
+    cfg_rst_n = 1'b1;
+    {rx_rst_n3, rx_rst_n2, rx_rst_n1, rx_rst_n0} = 4'b1111;
     det_ready = 1'b1;
     retry_valid = 1'b0;
     retry_data = '0;
@@ -278,10 +285,20 @@ module rrc_latency_tb;
     scan_en = 1'b0;
     scan_in = '0;
 
-    #200;
+    // The resets fall once every reset synchronizer has filled with ones. From
+    // a random start, a synchronized reset that is low from time 0 never falls,
+    // and a two-state simulator then leaves the registers behind a closed clock
+    // gate at their start values.
+    #40;
+    core_rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    {rx_rst_n3, rx_rst_n2, rx_rst_n1, rx_rst_n0} = 4'b0000;
+
+    #160;
     core_rst_n = 1'b1;
     cfg_rst_n = 1'b1;
     {rx_rst_n3, rx_rst_n2, rx_rst_n1, rx_rst_n0} = 4'b1111;
+    rx_start = 1'b1;
 
     // One READ command once the block takes commands
     repeat (40) @(posedge core_clk);
@@ -309,7 +326,8 @@ module rrc_latency_tb;
     for (int g = 0; g < 4; g++) begin
       for (int i = 0; i < 8; i++) begin
         if (measured[g][i] != codewords || latency[g][i] >= TIMEOUT) begin
-          $display("track %2d  no update for codeword %0d  limit %0.0f  FAIL", 8*g + i, measured[g][i] + 1, LIMIT);
+          $display("track %2d  no update for codeword %0d  limit %0.0f  FAIL", 8*g + i,
+                   (timed_out[g][i] != 0) ? timed_out[g][i] : measured[g][i] + 1, LIMIT);
           failed++;
         end else if (latency[g][i] > LIMIT) begin
           $display("track %2d  %4.1f core cycles  limit %0.0f  FAIL", 8*g + i, latency[g][i], LIMIT);
