@@ -522,9 +522,14 @@ the rows of ``tb/pending`` that the unclosed route explains::
    * - antenna
      - 248 nets over the ratio, unrepaired
    * - slack
-     - setup -30.47 ns and hold -1.63 ns at the slow corner, recovery
-       -6.32 ns from the core reset synchronizer to a merge slice register
-       (the cause of that one was not traced)
+     - setup -30.47 ns at the slow corner, from ``REF_MISS_LIMIT``
+       (``u_core_regs.miss_limit[3]``) to a clock gate of group 3, whose
+       unbuffered net reaches every group (release 1.1: +0.0396 ns); hold
+       -1.63 ns at the slow corner between two new registers of group 1
+       (``walk_q[1]``) and -0.643 ns at the fast corner into a new scan
+       input (release 1.1: +0.0305 ns); recovery -6.32 ns from the core
+       reset synchronizer to a merge slice register (the cause of that one
+       was not traced)
    * - electrical
      - 1,744 pins over the slew limit, 164 over capacitance and 332 over
        fanout at the slow corner, nearly all on the new logic's unbuffered
@@ -542,9 +547,14 @@ checks on the ECO layout (``make own-checks-eco`` and the floorplan checks)
 gave: floorplan and scan checks of both levels, four-state reset, scan shift
 of all chains, utilization and Gray buses pass; clock tree (slow insertion
 5.314 ns, skew 2.887 ns) and flat timing (func slow setup -30.507 ns) fail
-with the unrepaired logic; the latency check fails on four tracks in the
-two-state run with lane 5 leading, a fault of the patched RTL's start state
-that is still open (README); the speed-extreme run is listed in the README.
+with the unrepaired logic. The latency check at first failed on four tracks
+in the two-state runs with lane 5 leading, at some random start states only.
+The cause was the check's own bench, whose resets were low from time 0, so
+that from a random start the synchronized core reset never fell and the
+two-state simulator left the new window offset, behind a closed clock gate,
+at its start value. With the resets falling after the synchronizers fill
+(commit f72caf9), ``make latency`` on the patched RTL passes 256 of 256, as
+on release 1.1's. The speed-extreme run is listed in the README.
 
 What was not run
 ----------------
