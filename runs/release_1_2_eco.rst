@@ -554,7 +554,10 @@ that from a random start the synchronized core reset never fell and the
 two-state simulator left the new window offset, behind a closed clock gate,
 at its start value. With the resets falling after the synchronizers fill
 (commit f72caf9), ``make latency`` on the patched RTL passes 256 of 256, as
-on release 1.1's. The speed-extreme run is listed in the README.
+on release 1.1's. The speed-extreme simulation passes 12 of 12 on the
+patched RTL and on the ECO's assembled final netlists (44,423 core cycles
+each, 20,882 words equal to the model); its netlist bench took 83 minutes to
+compile, against 12 for release 1.1's.
 
 What was not run
 ----------------
