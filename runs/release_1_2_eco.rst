@@ -424,7 +424,7 @@ Best routed database
 ``make eco`` at commit 33b76d2 is the database that release 1.2 goes on
 from. The route stage keeps a route that does not close and records its
 violations, the repair stage passes it on unrepaired, because the router's
-extraction refuses a layout with shorts (RCX-0577), and the release's own
+extraction refuses a layout with shorts, and the release's own
 finish stage fills it and merges the GDS. From ``build/rrc_top_eco/report.txt``::
 
     EDIT
