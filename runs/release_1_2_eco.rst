@@ -246,7 +246,7 @@ row ran an earlier version of the RTL patch.
      - 37,619, 205%, 6% of the die over capacity
      - 76,425 to 10,947 violations in 1,194 s, 10,954 after an antenna
        round, then the stage stopped: extraction refused the layout's 3,357
-       faults (RCX-0577)
+       faults
 
 In the ECO run the violations left are 3,121 spacing and 1,983 shorts on
 Metal5, 1,445 shorts on Metal2, 1,039 shorts and 681 spacing on TopMetal1,
