@@ -418,7 +418,9 @@ Open:
 Release 1.2
 -----------
 
-Release 1.2 is not released. For the chip it changes the register map only:
+Release 1.2 is released from its best routed ECO database and is not signed
+off (README, *Status*; run record *Release 1.2*). For the chip it changes
+the register map only:
 ``REF`` gains a per-group update bit, ``REF_MOVE`` (0x044) and
 ``MOVE_COUNT`` (0x048) are new, and ``STATUS`` gains ``ref_moved`` in bits 4
 to 7 (*Interface of reedbuck-rrc*, *Registers* and *Release 1.1*). A driver
@@ -429,10 +431,12 @@ the pins, in the outline or in the power and
 clock plans, since the change is an ECO of the released top. Its ECO database
 does not route clean (run record *Release 1.2 ECO*), so release 1.2 is not
 signed off. ``make views-eco`` writes the same set of views from that
-database into ``build/rrc_top_eco/handoff/rrc_top/views``, and their SDC pass the same
-check against their sources, but they describe a layout with shorts and
-unrepaired timing and are not for the chip. Every view and figure in this
-note is release 1.1's.
+database into ``build/rrc_top_eco/handoff/rrc_top/views``; in release 1.2's
+release run (``make signoff`` at commit 0116ae3) their SDC passed the same
+check against their sources (40 of 40), but they describe a layout with
+shorts and unrepaired timing and are not for the chip. Every view and figure
+in this note is release 1.1's; a chip that needs the automatic move waits
+for a release whose ECO is signed off.
 
 Runs
 ----

@@ -422,7 +422,8 @@ Best routed database
 --------------------
 
 ``make eco`` at commit 33b76d2 is the database that release 1.2 goes on
-from. The route stage keeps a route that does not close and records its
+from. Release 1.2's release run (run record *Release 1.2*) made the same
+final DEF, byte for byte, from a clean checkout of commit 0116ae3. The route stage keeps a route that does not close and records its
 violations, the repair stage passes it on unrepaired, because the router's
 extraction refuses a layout with shorts, and the release's own
 finish stage fills it and merges the GDS. From ``build/rrc_top_eco/report.txt``::
@@ -556,8 +557,13 @@ at its start value. With the resets falling after the synchronizers fill
 (commit f72caf9), ``make latency`` on the patched RTL passes 256 of 256, as
 on release 1.1's. The speed-extreme simulation passes 12 of 12 on the
 patched RTL and on the ECO's assembled final netlists (44,423 core cycles
-each, 20,882 words equal to the model); its netlist bench took 83 minutes to
-compile, against 12 for release 1.1's.
+each, 20,882 words equal to the model); its two-state benches took 81
+minutes (RTL) and 79 minutes (netlists) to compile, by the times of their
+build logs, against 11 and 12 for release 1.1's. In the release run (run
+record *Release 1.2*) nearly all of each compile went to one generated C++
+file of the bench's root module, 28.6 MB in both benches against 13.4 MB in
+release 1.1's RTL bench, on one core; what in the patched sources makes it
+twice as large was not traced.
 
 What was not run
 ----------------

@@ -280,6 +280,16 @@ for the top.
      - 4,661 (sign-off's check: 5,630, 2,147 shorts)
      - 675,310 (cells only)
      - *Release 1.2 ECO*
+   * - release 1.2 (commit 0116ae3), release 1.1's levels and the ECO from
+       a clean checkout (``make signoff``)
+     - finish, views, sign-off: PASS / PASS / OPEN
+     - +0.871 / +0.040 / -30.471 (sign-off)
+     - 0 / 0 / -17,570 (sign-off)
+     - +0.087 / +0.030 / -0.643 (sign-off)
+     - 0 / 0 / 0 edges short (12,245 tracks over the least)
+     - 0 / 0 / 4,661 (sign-off's check: 5,630, 2,147 shorts)
+     - 561,092 / 589,865 / 675,310 (cells only)
+     - *Release 1.2*
 
 Top runs 1 to 6 give slack after the clock trees, since they stop at global
 route. Sign-off figures are in *Partition from placement to GDS* and
