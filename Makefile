@@ -195,21 +195,16 @@ placed-rrc_group: $(BUILD)/rrc_group/detail_place.def FORCE
 
 # CI
 # The bench passes, so the mutants run in CI too, and coverage since RTL freeze.
-# Release 1.1's partition and top have the RTL and bench of their release,
-# which are locked, so their mutants give way to those of release 1.2's top,
-# whose patched RTL and bench still change.
-CI_CHECKS      ?= lock,design,bench,mutants,coverage
-CI_CHECKS_LOCK ?= lock,design,bench,coverage
-CI_STEPS = $(foreach level,$(LEVELS) rrc_top_eco,checks-$(level)) detail_place-rrc_group placed-rrc_group \
-	equivalence $(foreach level,$(LEVELS) rrc_top_eco,early-$(level)) check-floorplan-rrc_group
+CI_CHECKS ?= lock,design,bench,mutants,coverage
+CI_STEPS = $(foreach level,$(LEVELS),checks-$(level)) detail_place-rrc_group placed-rrc_group \
+	equivalence $(foreach level,$(LEVELS),early-$(level)) check-floorplan-rrc_group
 
 ci: FORCE
 	@mkdir -p $(BUILD)/ci
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 	  echo "== $$step"; \
-	  checks=$(CI_CHECKS); case $$step in checks-rrc_group|checks-rrc_top) checks=$(CI_CHECKS_LOCK);; esac; \
-	  if $(MAKE) --no-print-directory $$step CHECKS=$$checks; then passed=$$((passed + 1)); \
+	  if $(MAKE) --no-print-directory $$step CHECKS=$(CI_CHECKS); then passed=$$((passed + 1)); \
 	  else echo "== $$step failed"; failed=$$((failed + 1)); fi; \
 	done; \
 	echo "$$passed passed, $$failed failed" | tee $(BUILD)/ci/summary.txt; \
@@ -236,8 +231,7 @@ BLOCK_LIBS_rrc_top = $(VIEWS)/rrc_group.$(1).lib
 view_dir  = $(VIEW_ROOT)/$(1)/views
 view_work = $(VIEW_ROOT)/$(1)/views_work
 
-# The top's views come from the layout and sign-off run named by VIEW_TOP:
-# release 1.2's views are those of the ECO layout (make views-eco).
+# The top's views come from the layout and sign-off run named by VIEW_TOP.
 VIEW_TOP   ?= rrc_top
 view_level  = $(if $(filter rrc_top,$(1)),$(VIEW_TOP),$(1))
 layout_dir  = $(BUILD)/$(call view_level,$(1))
@@ -378,9 +372,6 @@ PROJECT_CHECKS ?= $(foreach level,$(LEVELS),check-floorplan-$(level)) own-checks
 equivalence-final: FORCE
 	$(MAKE) equivalence EQ_STAGE=final EQ_DIR=$(BUILD)/rrc_group/equivalence_final
 
-# Release 1.1's top is signed off as it was released, and release 1.2's ECO is
-# made on its final database and signed off with the same limits. The top's
-# hand-off views and the project checks judge the ECO layout.
 signoff: FORCE
 	$(MAKE) $(BUILD)/rrc_group/$(FINAL_STAGE).gds
 	$(MAKE) equivalence-final
@@ -388,30 +379,10 @@ signoff: FORCE
 	$(MAKE) views-rrc_group
 	$(MAKE) $(BUILD)/rrc_top/$(FINAL_STAGE).gds
 	$(SIGNOFF) run signoff/rrc_top.toml -j $(SIGNOFF_JOBS)
-	$(MAKE) eco
-	$(SIGNOFF) run signoff/rrc_top_eco.toml -j $(SIGNOFF_JOBS)
-	$(MAKE) -k views-eco $(PROJECT_CHECKS_ECO)
+	$(MAKE) -k views-rrc_top $(PROJECT_CHECKS)
 
 clean:
-	rm -rf $(BUILD)/rrc_group $(BUILD)/rrc_top $(BUILD)/rrc_top_eco $(BUILD)/bench $(BUILD)/ci $(BUILD)/signoff
+	rm -rf $(BUILD)/rrc_group $(BUILD)/rrc_top $(BUILD)/bench $(BUILD)/ci $(BUILD)/signoff
 
 # PROJECT CHECKS
 include tests/checks.mk
-
-# RELEASE 1.2
-# The ECO of the top on release 1.1's final database
-include eco/eco.mk
-
-EARLY_INPUT_rrc_top_eco = $(ECO)/synth/netlist.v
-checks-rrc_top_eco: $(ECO)/src/patched
-
-# The ECO layout's hand-off views, written as those of rrc_top, and every
-# project check on it
-ECO_CHECKS_DIR = $(BUILD)/checks_eco
-PROJECT_CHECKS_ECO ?= $(foreach level,$(LEVELS),check-floorplan-$(level)) own-checks-eco
-
-views-eco: FORCE
-	$(MAKE) views-rrc_top VIEW_TOP=rrc_top_eco VIEW_ROOT=$(ECO)/handoff
-
-own-checks-eco: FORCE
-	$(MAKE) own-checks CHECK_TOP=rrc_top_eco CHECK_DESIGN=rrc_top_eco CHECKS_DIR=$(ECO_CHECKS_DIR)

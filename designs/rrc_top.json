@@ -105,17 +105,17 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=rate_overrun",
+      "+test=rate_overrun,dropped",
       "+test=stall_overrun,lead_sweep",
-      "+test=resets,row_restart",
+      "+test=resets,row_restart,host_acquire",
       "+test=reset_sweep,long_reset",
-      "+test=marks",
+      "+test=marks,ref_death",
       "+test=offsets,steps",
-      "+test=reread",
-      "+test=backpressure",
-      "+test=registers",
-      "+test=coefficients",
-      "+test=merge"
+      "+test=reread,host_sweep",
+      "+test=backpressure,stale_ref",
+      "+test=registers,ref_resync,change_counts",
+      "+test=coefficients,spread",
+      "+test=merge,moves_together,window_clamp"
     ]
   },
   "spec": "doc/plan.rst",

@@ -59,7 +59,7 @@ module rrc_axi_regs (
   );
 
   function automatic logic core_register(input logic [9:0] word);
-    core_register = ((word >= 10'd1) && (word <= 10'd16)) || (word[9:5] == 5'd2) || (word[9:5] == 5'd4);
+    core_register = ((word >= 10'd1) && (word <= 10'd18)) || (word[9:5] == 5'd2) || (word[9:5] == 5'd4);
   endfunction
 
   // CHANNEL STATE

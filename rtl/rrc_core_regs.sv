@@ -21,7 +21,12 @@ module rrc_core_regs (
   output logic [1:0]   cw_shift,
   output logic [3:0]   ds_shift,
   output logic [6:0]   mark_window,
-  output logic [11:0]  ref_lane,
+  output logic [11:0]  ref_lane,          // lane in force of group g at [3g+2:3g]
+  output logic [11:0]  host_lane,         // lane last written by the host
+  output logic [3:0]   ref_change,        // one cycle after a REF write that sets the group's update bit
+  input  logic [3:0]   lane_apply,        // a reference change of group g takes effect
+  input  logic [11:0]  lane_next,
+  output logic [3:0]   miss_limit,
   output logic         commit_pending,
   input  logic         commit_taken,
 
@@ -40,6 +45,7 @@ module rrc_core_regs (
   input  logic         resync_event,
   input  logic         boundary_wait,
   input  logic [3:0]   miss_event,
+  input  logic [3:0]   move_event,
   input  logic         capture_miss_event,
   input  logic         bad_op_event,
   input  logic         held,
@@ -106,6 +112,7 @@ module rrc_core_regs (
   logic        sel_eb;
   logic        sel_retry;
   logic        sel_clear;
+  logic        sel_move;
   logic        sel_coef;
   logic        sel_offset;
 
@@ -120,6 +127,7 @@ module rrc_core_regs (
   assign sel_eb = word == 10'd7;
   assign sel_retry = word == 10'd8;
   assign sel_clear = word == 10'd16;
+  assign sel_move = word == 10'd17;
   assign sel_coef = word[9:5] == 5'd2;
   assign sel_offset = word[9:5] == 5'd4;
 
@@ -131,21 +139,32 @@ module rrc_core_regs (
   logic [31:0] ref_value;
   logic [31:0] ctrl_merged;
   logic [31:0] sync_merged;
-  logic [31:0] ref_merged;
   logic [31:0] window_merged;
+  logic [31:0] move_merged;
+  logic [3:0]  ref_update;
+  logic [11:0] ref_written;
+  logic [11:0] lane_taken;
 
   assign ctrl_value = {12'd0, avail_margin, ds_shift, 2'b00, cw_shift, filter_shift};
   assign sync_value = {11'd0, sync_q};
   assign ref_value = {17'd0, ref_lane[11:9], 1'b0, ref_lane[8:6], 1'b0, ref_lane[5:3], 1'b0, ref_lane[2:0]};
   assign ctrl_merged = byte_merge(ctrl_value, req_wdata, req_wstrb);
   assign sync_merged = byte_merge(sync_value, req_wdata, req_wstrb);
-  assign ref_merged = byte_merge(ref_value, req_wdata, req_wstrb);
   assign window_merged = byte_merge({25'd0, mark_window}, req_wdata, req_wstrb);
+  assign move_merged = byte_merge({28'd0, miss_limit}, req_wdata, req_wstrb);
+
+  // A REF write changes only the groups whose update bit it sets in an enabled byte.
+  for (genvar g = 0; g < 4; g++) begin : g_ref_update
+    assign ref_update[g] = write_take && sel_ref && req_wstrb[g / 2] && req_wdata[4*g+3];
+    assign ref_written[3*g +: 3] = ref_update[g] ? req_wdata[4*g +: 3] : host_lane[3*g +: 3];
+    assign lane_taken[3*g +: 3]  = lane_apply[g] ? lane_next[3*g +: 3] : ref_lane[3*g +: 3];
+  end
 
   logic ctrl_clk;
   logic sync_clk;
   logic window_clk;
   logic ref_clk;
+  logic move_clk;
 
   rrc_clock_gate u_ctrl_gate (
     .clk         (clk),
@@ -170,9 +189,16 @@ module rrc_core_regs (
 
   rrc_clock_gate u_ref_gate (
     .clk         (clk),
-    .enable      ((write_take && sel_ref) || !rst_n),
+    .enable      ((write_take && sel_ref) || (lane_apply != 4'd0) || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (ref_clk)
+  );
+
+  rrc_clock_gate u_move_gate (
+    .clk         (clk),
+    .enable      ((write_take && sel_move) || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (move_clk)
   );
 
   always_ff @(posedge ctrl_clk or negedge rst_n) begin
@@ -207,9 +233,19 @@ module rrc_core_regs (
 
   always_ff @(posedge ref_clk or negedge rst_n) begin
     if (!rst_n) begin
-      ref_lane <= 12'd0;
+      ref_lane  <= 12'd0;
+      host_lane <= 12'd0;
     end else begin
-      ref_lane <= {ref_merged[14:12], ref_merged[10:8], ref_merged[6:4], ref_merged[2:0]};
+      ref_lane  <= lane_taken;
+      host_lane <= ref_written;
+    end
+  end
+
+  always_ff @(posedge move_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      miss_limit <= 4'd4;
+    end else begin
+      miss_limit <= move_merged[3:0];
     end
   end
 
@@ -220,6 +256,7 @@ module rrc_core_regs (
   logic resync_q;
   logic capture_miss_q;
   logic bad_op_q;
+  logic [3:0] ref_moved_q;
   logic status_w1c;
   logic retry_w1c;
 
@@ -233,6 +270,8 @@ module rrc_core_regs (
       resync_q <= 1'b0;
       capture_miss_q <= 1'b0;
       bad_op_q <= 1'b0;
+      ref_moved_q <= 4'd0;
+      ref_change <= 4'd0;
     end else begin
       if (commit_taken) begin
         commit_pending <= 1'b0;
@@ -243,6 +282,8 @@ module rrc_core_regs (
       resync_q <= resync_event || (resync_q && !(status_w1c && req_wdata[2]));
       capture_miss_q <= capture_miss_event || (capture_miss_q && !(retry_w1c && req_wdata[1]));
       bad_op_q <= bad_op_event || (bad_op_q && !(retry_w1c && req_wdata[2]));
+      ref_moved_q <= move_event | (ref_moved_q & ~(status_w1c ? req_wdata[7:4] : 4'd0));
+      ref_change <= ref_update;
     end
   end
 
@@ -251,17 +292,24 @@ module rrc_core_regs (
   logic [15:0] resync_count_q;
   logic [15:0] miss_count_q;
   logic [15:0] boundary_count_q;
+  logic [15:0] move_count_q;
   logic [2:0]  miss_sum;
   logic [16:0] miss_total;
+  logic [2:0]  move_sum;
+  logic [16:0] move_total;
 
   assign count_clear = write_take && sel_clear && req_wstrb[0] && req_wdata[0];
   assign miss_sum = {2'b00, miss_event[0]} + {2'b00, miss_event[1]} + {2'b00, miss_event[2]}
                     + {2'b00, miss_event[3]};
   assign miss_total = {1'b0, miss_count_q} + {14'd0, miss_sum};
+  assign move_sum = {2'b00, move_event[0]} + {2'b00, move_event[1]} + {2'b00, move_event[2]}
+                    + {2'b00, move_event[3]};
+  assign move_total = {1'b0, move_count_q} + {14'd0, move_sum};
 
   logic resync_count_clk;
   logic miss_count_clk;
   logic boundary_count_clk;
+  logic move_count_clk;
 
   rrc_clock_gate u_resync_count_gate (
     .clk         (clk),
@@ -282,6 +330,13 @@ module rrc_core_regs (
     .enable      (count_clear || boundary_wait || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (boundary_count_clk)
+  );
+
+  rrc_clock_gate u_move_count_gate (
+    .clk         (clk),
+    .enable      (count_clear || (|move_event) || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (move_count_clk)
   );
 
   always_ff @(posedge resync_count_clk or negedge rst_n) begin
@@ -316,6 +371,18 @@ module rrc_core_regs (
     end
   end
 
+  always_ff @(posedge move_count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      move_count_q <= 16'd0;
+    end else if (count_clear) begin
+      move_count_q <= 16'd0;
+    end else if (move_total[16]) begin
+      move_count_q <= 16'hFFFF;
+    end else begin
+      move_count_q <= move_total[15:0];
+    end
+  end
+
   // READ DATA
   logic [31:0] eb_value;
   logic [31:0] local_rdata;
@@ -332,7 +399,7 @@ module rrc_core_regs (
       10'd3:   local_rdata = {25'd0, mark_window};
       10'd4:   local_rdata = ref_value;
       10'd5:   local_rdata = {31'd0, commit_pending};
-      10'd6:   local_rdata = {28'd0, read_waiting, resync_q, coef_taken_q, read_running};
+      10'd6:   local_rdata = {24'd0, ref_moved_q, read_waiting, resync_q, coef_taken_q, read_running};
       10'd7:   local_rdata = eb_value;
       10'd8:   local_rdata = {last_index, 13'd0, bad_op_q, capture_miss_q, held};
       10'd9:   local_rdata = {16'd0, resync_count_q};
@@ -342,6 +409,8 @@ module rrc_core_regs (
       10'd13:  local_rdata = {16'd0, stat_drops[31:16]};
       10'd14:  local_rdata = {16'd0, stat_drops[47:32]};
       10'd15:  local_rdata = {16'd0, stat_drops[63:48]};
+      10'd17:  local_rdata = {28'd0, miss_limit};
+      10'd18:  local_rdata = {16'd0, move_count_q};
       default: local_rdata = sel_offset ? {{23{offset_value[8]}}, offset_value} : 32'd0;
     endcase
   end

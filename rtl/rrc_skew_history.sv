@@ -10,6 +10,7 @@ module rrc_skew_history (
   input  logic         cw_started,
   input  logic [15:0]  cw_index,
   output logic         commit_hold,    // no commit at the end of this cycle
+  input  logic [11:0]  ref_lanes,      // lane in force of group g at [3g+2:3g]
 
   // SEED REQUEST
   input  logic         read_start,
@@ -191,7 +192,7 @@ module rrc_skew_history (
       3'd1:    sram_wdata = committed[127:64];
       3'd2:    sram_wdata = committed[191:128];
       3'd3:    sram_wdata = committed[255:192];
-      default: sram_wdata = {32'd0, committed[287:256]};
+      default: sram_wdata = {20'd0, ref_lanes, committed[287:256]};
     endcase
   end
 

@@ -9,7 +9,13 @@ module rrc_skew_tracker (
   input  logic [3:0]   ds_shift,
   input  logic [3:0]   filter_shift,
   input  logic [6:0]   mark_window,
-  input  logic [11:0]  ref_lane,          // group g at [3g+2:3g]
+  input  logic [3:0]   miss_limit,
+  input  logic [3:0]   ref_change,        // host change of group g's reference lane
+  input  logic [11:0]  host_lane,         // group g at [3g+2:3g]
+  input  logic [11:0]  ref_lane,          // lane in force
+  output logic [3:0]   lane_apply,
+  output logic [11:0]  lane_next,
+  output logic [3:0]   move_event,
 
   // MARKS
   input  logic [3:0]   mark_valid,
@@ -44,16 +50,12 @@ module rrc_skew_tracker (
 
   // DERIVED SETTINGS
   logic [9:0]  span;
-  logic [15:0] window_advance;
   logic [7:0]  window_width;
   logic [8:0]  close_limit;
-  logic [3:0]  shift;
 
   assign span           = 10'd64 << cw_shift;
-  assign window_advance = {6'd0, span} - {9'd0, mark_window};
   assign window_width   = {mark_window, 1'b0};
   assign close_limit    = {mark_window, 1'b0} + CLOSE_MARGIN;
-  assign shift          = filter_shift[3] ? 4'd8 : filter_shift;
 
   // GROUPS
   logic         restart;
@@ -76,17 +78,22 @@ module rrc_skew_tracker (
       .clk            (clk),
       .rst_n          (rst_n),
       .scan_en        (scan_en),
-      .ref_lane       (ref_lane[3*g +: 3]),
       .mark_window    (mark_window),
       .window_width   (window_width),
       .close_limit    (close_limit),
       .span           (span),
-      .window_advance (window_advance),
-      .filter_shift   (shift),
+      .filter_shift   (filter_shift),
+      .miss_limit     (miss_limit),
+      .host_change    (ref_change[g]),
+      .host_lane      (host_lane[3*g +: 3]),
+      .ref_lane       (ref_lane[3*g +: 3]),
+      .lane_apply     (lane_apply[g]),
+      .lane_next      (lane_next[3*g +: 3]),
       .mark_valid     (mark_valid[g]),
       .mark_mask      (mark_mask[8*g +: 8]),
       .mark_time      (mark_time[16*g +: 16]),
       .windex         (windex[16*g +: 16]),
+      .read_start     (read_start),
       .restart        (restart),
       .halt           (halt),
       .read_halted    (read_halted),
@@ -102,6 +109,7 @@ module rrc_skew_tracker (
       .skew_base      (skew_base[16*g +: 16]),
       .meas_done      (meas_done[g]),
       .miss_event     (miss_event[g]),
+      .move_event     (move_event[g]),
       .lag            (lag[g]),
       .committed      (committed[72*g +: 72])
     );
@@ -130,6 +138,7 @@ module rrc_skew_tracker (
     .cw_started  (cw_started),
     .cw_index    (cw_index),
     .commit_hold (commit_hold),
+    .ref_lanes   (ref_lane),
     .read_start  (read_start),
     .read_resync (read_resync),
     .read_seed   (read_seed),

@@ -333,6 +333,11 @@ module rrc_top (
   logic [3:0]   ds_shift;
   logic [6:0]   mark_window;
   logic [11:0]  ref_lane;
+  logic [11:0]  host_lane;
+  logic [3:0]   ref_change;
+  logic [3:0]   lane_apply;
+  logic [11:0]  lane_next;
+  logic [3:0]   miss_limit;
   logic         commit_pending;
   logic         commit_taken;
 
@@ -375,6 +380,7 @@ module rrc_top (
   logic         resync_event;
   logic         boundary_wait;
   logic [3:0]   miss_event;
+  logic [3:0]   move_event;
   logic         capture_miss_event;
   logic         bad_op_event;
   logic         held;
@@ -400,6 +406,11 @@ module rrc_top (
     .ds_shift           (ds_shift),
     .mark_window        (mark_window),
     .ref_lane           (ref_lane),
+    .host_lane          (host_lane),
+    .ref_change         (ref_change),
+    .lane_apply         (lane_apply),
+    .lane_next          (lane_next),
+    .miss_limit         (miss_limit),
     .commit_pending     (commit_pending),
     .commit_taken       (commit_taken),
     .cfg_wr_en          (cfg_wr_en),
@@ -414,6 +425,7 @@ module rrc_top (
     .resync_event       (resync_event),
     .boundary_wait      (boundary_wait),
     .miss_event         (miss_event),
+    .move_event         (move_event),
     .capture_miss_event (capture_miss_event),
     .bad_op_event       (bad_op_event),
     .held               (held),
@@ -523,7 +535,13 @@ module rrc_top (
     .ds_shift     (ds_shift),
     .filter_shift (filter_shift),
     .mark_window  (mark_window),
+    .miss_limit   (miss_limit),
+    .ref_change   (ref_change),
+    .host_lane    (host_lane),
     .ref_lane     (ref_lane),
+    .lane_apply   (lane_apply),
+    .lane_next    (lane_next),
+    .move_event   (move_event),
     .mark_valid   (mark_valid_q),
     .mark_mask    (mark_mask_q),
     .mark_time    (mark_time_q),
