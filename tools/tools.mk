@@ -70,8 +70,13 @@ SIM_CELL_MODELS = $(CELL_MODELS)
 # from Liberty.
 # $(call build_two_state,FILE LIST,TOP,FOLDER,LOG) and $(call run_two_state,FOLDER,PLUSARGS,LOG)
 VERILATOR = verilator
+
+# The bench's tests and model are inlined into one coroutine of about 330,000
+# lines, which the compiler's default optimization takes over an hour to
+# build. Unoptimized it builds in minutes, and a run takes under a minute.
+TWO_STATE_OPT = OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0
 TWO_STATE_CELL_MODELS = tests/cells/sg13g2_slgcp_1.v
-build_two_state = $(VERILATOR) --binary --timing -j $(CHECK_THREADS) --threads 1 -Wno-fatal -Wno-lint -Wno-style \
+build_two_state = $(VERILATOR) --binary --timing -j $(CHECK_THREADS) --threads 1 -MAKEFLAGS '$(TWO_STATE_OPT)' -Wno-fatal -Wno-lint -Wno-style \
 	--timescale 1ns/1ps --x-initial unique --x-assign unique -DFUNCTIONAL --top-module $(2) -f $(1) \
 	-Mdir $(3) -o bench < /dev/null > $(4) 2>&1
 run_two_state = $(1)/bench +verilator+rand+reset+2 +verilator+seed+1 $(2) < /dev/null > $(3) 2>&1
