@@ -379,14 +379,17 @@ Offset history
 ~~~~~~~~~~~~~~
 
 A data set is 2^\ ``DS_SHIFT`` codewords, numbered by det_index >>
-``DS_SHIFT``. When a read's output crosses from data set *d* into the next, the
-32 offsets *O*\ :sub:`t` used for the last codeword of *d* are stored in history
-slot *d* mod 16, which becomes valid, together with the reference lane of each
-group that those offsets are measured against. A reference change is applied
-only between codewords, so a slot never mixes offsets from both sides of one.
-A seed needs only the slot's offsets (see Starting a read), and no register
-reads the stored lanes. History slots are cleared to not valid by
-``core_rst_n`` only. Group terms are never stored.
+``DS_SHIFT``. When a read in data set *d* starts the first codeword of the
+next data set, up to ten output words before that codeword's first word is on
+``det_data``, the 32 offsets *O*\ :sub:`t` used for the last codeword of *d*
+are stored in history slot *d* mod 16, which becomes valid, together with the
+reference lane of each group that those offsets are measured against. The
+first codeword after a start or a restart is no crossing, so a data set that
+a fault interrupts is not stored. A reference change is applied only between
+codewords, so a slot never mixes offsets from both sides of one. A seed needs
+only the slot's offsets (see Starting a read), and no register reads the
+stored lanes. History slots are cleared to not valid by ``core_rst_n`` only.
+Group terms are never stored.
 
 Starting a read
 ~~~~~~~~~~~~~~~
@@ -400,10 +403,14 @@ is 0. A seed is rebased onto the lane in force: with *s* the lane stored for
 the group and *c* the lane in force when the read starts, lane *t* is seeded
 with clamp_9(*O*\ :sub:`t` - *O*\ :sub:`c`) from the slot's offsets, which is
 the slot's offset itself when *s* = *c*, since *O*\ :sub:`s` = 0. A reference
-change that reaches the group while the seed loads is applied after it. Each group then waits for its next reference mark, taken from samples
-that reach the core after the command; the read's first output word comes once
-all four groups have one and the data is buffered. The formatter sends the
-command before the first sync mark of the reread reaches the block.
+change that reaches the group while the seed loads is applied after it.
+
+Each group then waits for its next reference mark. A mark whose last sample
+reaches the rx pins after the command is taken counts, and one whose last
+sample reaches them up to 20 core cycles before may count. The read's first
+output word comes once all four groups have their mark and the data is
+buffered. The formatter sends the command before the first sync mark of the
+reread reaches the block.
 
 After reset, no read is running until the first such command.
 
@@ -439,16 +446,17 @@ Retry command
      - first codeword *C0*
 
 * READ starts a first read at *C0*. While no span is held, each merge slice
-  writes every output word into its merge buffer, which keeps the last 512
-  words: codeword *c* is held at words (*c* mod 512/*S*) x *S* onwards, with its
-  index as tag.
+  writes every output word into its merge buffer as the word is placed on
+  ``det_data``. The buffer keeps the last 512 words: codeword *c* is held at
+  words (*c* mod 512/*S*) x *S* onwards, with its index as tag.
 * CAPTURE holds the span *C0* to *C0* + ``SPAN``: if every codeword of the
   span is in the merge buffer (tag matches), the buffer stops being written and
   ``RETRY_STATUS.held`` is set; otherwise nothing is held and
   ``RETRY_STATUS.capture_miss`` is set. It starts no read and leaves the
   running read alone. A span longer than 512/*S* codewords always misses. The
   latest time for a CAPTURE is therefore before the span's first word is
-  overwritten, 512 - ``SPAN`` x *S* output words after the span's last word.
+  overwritten, 512 - (``SPAN`` + 1) x *S* output words after the span's last
+  word.
 * MERGE starts a reread at *C0*. Each output word of a codeword inside the
   held span is::
 
@@ -461,20 +469,22 @@ Retry command
 * Reserved op: the command is taken and ignored, and
   ``RETRY_STATUS.bad_op`` is set.
 
-``retry_ready`` is low during ``core_rst_n`` and while the block is still
-applying the previous command (seeding takes a few cycles); it is high
-otherwise.
+``retry_ready`` is low during ``core_rst_n`` and for at most 16 core cycles
+after the block takes a command. It is high otherwise.
 
 Back-pressure and throughput
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Whenever the next words are buffered and ``det_ready`` is high, one word leaves
 per core cycle. With ``det_ready`` low, the block stops its read within a few
-cycles and loses or repeats no word. The tracker keeps one measured codeword
-ahead of the read, so the read may lag the marks by up to one codeword: when
-the marks of codeword *j* + 2 of a group begin to arrive before codeword *j* has
-started, the read ends as for a fault (lag fault, see Faults). A lag within one
-codeword is also bounded by the deskew buffer's 512 samples per track, so with
+cycles and loses or repeats no word. When ``det_ready`` returns after a stall,
+up to four cycles without a word can follow, while steps that entered the read
+pipeline empty leave it. The tracker keeps one measured codeword ahead of the
+read, so the read may lag the marks by up to one codeword. When a group's
+write index passes the low edge of the mark window of codeword *j* + 2
+(*P* + *W*\ :sub:`g` - ``MARK_WINDOW``) before codeword *j* has started, the
+read ends as for a fault (lag fault, see Faults). A lag within one codeword
+is also bounded by the deskew buffer's 512 samples per track, so with
 *S* = 512 the group overruns first. A read starts with the samples of every
 track buffered, so the samples arrive at the rate of the tape.
 
@@ -489,22 +499,29 @@ Faults
   group has not yet loaded. Each track keeps 512 samples in the deskew buffer
   beyond the up to three words of its window, so a read that lags the next
   word on ``det_data`` by 512 samples or less never overruns. The row and
-  every later vector are not written until the group starts again (counted in
-  ``DROP_COUNT``\ *g*), and ``EB_STATUS.overrun``\ *g* is set once the row's
-  last vector has arrived.
+  every later vector are not written until the read ends, by the fault that
+  the overrun causes or by a command (counted in ``DROP_COUNT``\ *g*), and
+  ``EB_STATUS.overrun``\ *g* is set once the row's last vector has arrived.
 * A group stops delivering when its rx side is in reset or it has overrun, and
   the tracker falls behind when the read lags by more than one codeword. Read
   control then ends the read as for a new command (words already on
   ``det_data`` are still sent), sets ``STATUS.resync`` and counts
-  ``RESYNC_COUNT``. The read restarts without a command: each group waits for
+  ``RESYNC_COUNT``. The read restarts without a command. Each group waits for
   its next reference mark from samples reaching the core after the fault has
-  cleared, offsets are kept, and det_index continues from the codeword after
-  the last one started.
-* A vector that arrives while the group's core side is in reset
-  (``core_rst_n`` alone) or in the restart hold after either reset, until the
+  cleared, and offsets are kept as last sent to the partitions (those of the
+  codeword at which the read continues, or of the one before it).
+  ``det_index`` continues from the codeword after the last one started (a
+  started codeword may have sent no word, so ``det_index`` can skip codewords,
+  and each restart of a chain does so again). A READ or MERGE taken while a
+  group is in rx reset or in its restart hold may end once in such a fault
+  before its first word.
+* A vector that arrives in the restart hold after either reset, until the
   group runs again (see Resets), is dropped and sets ``EB_STATUS.dropped``\ *g*.
-  A vector during the group's own ``rx_rst_n``\ *g* is ignored and counts
-  nothing, since the receive side behind that port is in reset.
+  One that arrives during ``core_rst_n`` is dropped and sets nothing, since the
+  status is in reset, except that one in its last two core cycles may set the
+  bit. The partition's ``stat_flags[3]`` follows the same rule. A vector
+  during the group's own ``rx_rst_n``\ *g* is ignored and counts nothing,
+  since the receive side behind that port is in reset.
 
 Resets
 ------
@@ -525,7 +542,8 @@ Resets
    * - ``cfg_rst_n``
      - 2 ``cfg_clk`` cycles (34.7 ns)
      - AXI4-Lite interface state only; an access in progress is dropped without
-       a response, and no configuration register changes
+       a response and no configuration register changes, except that a write
+       whose address and data were both taken acts
      - AXI ``*ready`` and ``*valid`` outputs low
    * - ``rx_rst_n``\ *g*
      - 3 cycles of ``rx_clk``\ *g* (51.7 ns at 58 MHz)
@@ -547,10 +565,11 @@ Registers
 ---------
 
 Addresses are byte addresses of 32-bit registers. Unlisted addresses read 0 and
-ignore writes, with OKAY. Bits not listed read 0. RW registers take the bytes
-that ``axi_wstrb`` enables. W1C bits clear where a 1 is written. All registers
-except ``ID`` are core registers: with the core in reset an access gets SLVERR.
-Values after ``core_rst_n`` are given as reset.
+ignore writes, with OKAY. Bits not listed read 0. Writes to RO registers and
+RO bits are ignored with OKAY. RW registers take the bytes that ``axi_wstrb``
+enables. W1C bits clear where a 1 is written. All registers except ``ID`` are
+core registers: with the core in reset an access gets SLVERR. Values after
+``core_rst_n`` are given as reset.
 
 .. list-table::
    :header-rows: 1
@@ -570,7 +589,11 @@ Values after ``core_rst_n`` are given as reset.
      - RW
      - 0x0000_1000
      - [3:0] ``FILTER_SHIFT`` (0 to 8; more acts as 8), [5:4] ``CW_SHIFT``,
-       [11:8] ``DS_SHIFT``, [19:12] ``AVAIL_MARGIN`` (samples)
+       [11:8] ``DS_SHIFT``, [19:12] ``AVAIL_MARGIN`` (samples).
+       ``CW_SHIFT`` and ``DS_SHIFT`` act at once, also on a running read, whose
+       codewords and history stores are then undefined until the next READ or
+       MERGE. ``AVAIL_MARGIN`` must be less than
+       2\ *S* - 3 x ``MARK_WINDOW`` - 32.
    * - 0x008
      - ``SYNC``
      - RW
@@ -659,7 +682,8 @@ Values after ``core_rst_n`` are given as reset.
      - ``OFFSET``\ *t*
      - RO
      - 0
-     - [8:0] the tracker's latest offset of track *t*, sign-extended to 32 bits
+     - [8:0] the tracker's offset of track *t*, updated with each mark of the
+       codeword being measured, sign-extended to 32 bits
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -674,10 +698,9 @@ Where requests meet
 * A ``COUNT_CLEAR`` and an increment in the same cycle: the count becomes 0.
 * A retry command during a read: READ and MERGE end the read at once (words on
   ``det_data`` are still sent); CAPTURE does not touch the read.
-* A CAPTURE while a span is held replaces the held span only if the new span
-  is all in the buffer; it cannot be, since the buffer is not written while a
-  span is held, unless the new span lies within the held one, which is then
-  held alone.
+* A CAPTURE while a span is held follows the tag rule: a new span that is all
+  in the buffer, within the held span or not, is held in its place, and
+  otherwise nothing is held.
 * An AXI write and read at once: both complete; their order between each
   other is free.
 * A register write reaches the core logic exactly once, in the ``core_clk``
