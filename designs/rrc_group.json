@@ -68,11 +68,11 @@
       "+test=workload",
       "+test=rate_overrun,dropped",
       "+test=stall_overrun,lead_sweep",
-      "+test=resets,row_restart,host_acquire",
+      "+test=resets,row_restart,host_acquire,live_change",
       "+test=reset_sweep,long_reset",
-      "+test=marks,ref_death",
+      "+test=marks,ref_death,limit_one",
       "+test=offsets,steps",
-      "+test=reread,host_sweep",
+      "+test=reread,host_sweep,cw_pause",
       "+test=backpressure,stale_ref",
       "+test=registers,ref_resync,change_counts",
       "+test=coefficients,spread",

@@ -291,9 +291,10 @@ the reference moves to another lane of the group once it has missed
 Each group keeps a miss count *M*\ :sub:`g` and, for every lane, a run count
 *K*\ :sub:`t`, both from 0 to 15 (they saturate). A read start and
 ``core_rst_n`` clear both. A reference mark and an applied reference change
-clear *M*\ :sub:`g`. A resynchronization clears neither, so a group that
-acquires when the read ends in a fault goes on counting, and the read may end
-in lag faults several times before the group's move lets it start.
+clear *M*\ :sub:`g`. A resynchronization clears neither, and it keeps the
+marks of an open period (see below), so a group that acquires when the read
+ends in a fault goes on counting, and the read may end in lag faults several
+times before the group's move lets it start.
 
 * While the group measures, each codeword *j* >= 1 whose measurement
   completes is counted. Codeword 0 is set by the reference mark itself and is
@@ -304,13 +305,19 @@ in lag faults several times before the group's move lets it start.
   reference mark), the write indices are cut into periods of *S*, starting at
   multiples of *S*, and each mark belongs to the period of its time. A period
   in which some lane marked is counted when the first mark of a later period
-  arrives: *M*\ :sub:`g` is incremented, since the reference lane did not mark
-  in it, and *K*\ :sub:`t` follows whether lane *t* marked in it. Periods with
-  no mark are not counted, and neither is the period that a reference mark
-  ends, even where that mark lies in a later period. As for the reference mark, only marks from samples
-  that reach the core after the start count (see Starting a read). Counted
-  periods do not count in ``MISS_COUNT``, which counts measured codewords
-  without a reference mark only.
+  arrives, unless the reference lane marked in it: *M*\ :sub:`g` is
+  incremented and *K*\ :sub:`t` follows whether lane *t* marked in it. A mark
+  of the reference lane that is not taken as the reference mark, because it
+  comes while a change is pending or is passed over after a move (see below),
+  is still a mark of its period, so a period in which the reference lane
+  marked is never counted. Periods with no mark are not counted, and neither
+  is the period that a reference mark ends, even where that mark lies in a
+  later period. When a reference change is applied, the period of the last
+  mark before it is not counted either, and counting starts again with the
+  first mark of a later period. As for the reference mark, only marks from
+  samples that reach the core after the start count (see Starting a read).
+  Counted periods do not count in ``MISS_COUNT``, which counts measured
+  codewords without a reference mark only.
 
 After each counted codeword or period with ``REF_MISS_LIMIT`` = *L* > 0 and
 *M*\ :sub:`g` >= *L*, the candidates are the lanes other than the reference
@@ -334,12 +341,13 @@ change too, which rebases by 0 and clears *M*\ :sub:`g`)::
 where clamp_9 limits to -256 .. 255 and clamp_128 to -128 .. 128. Every
 aligned start *B*\ :sub:`t` = *G*\ :sub:`g` + *O*\ :sub:`t` + 1 is unchanged
 except where clamp_9 acts, and, except where clamp_128 acts, the mark window
-keeps its place, so no lane falls out of it because the reference changed. clamp_9 can act only where
-two offsets of the group lie more than 255 apart, which a measured group
-reaches only with ``MARK_WINDOW`` of 64 or more and a lane whose marks have
-stopped. clamp_128 acts only where the new lane's offset lies more than 128
-samples from the window's centre, which a lane that marks inside the window
-cannot, so it takes a stale or seeded offset. The window then moves by the
+keeps its place, so no lane falls out of it because the reference changed.
+clamp_9 can act only where two offsets of the group lie more than
+255 apart, which a measured group reaches only with ``MARK_WINDOW`` of 64 or
+more and a lane whose marks have stopped. clamp_128 acts only where the new
+lane's offset lies more than 128 samples from the window's centre, which a
+lane that marks inside the window cannot, so it takes a stale or seeded
+offset. The window then moves by the
 excess, and the new reference's marks can fall outside it, so that the group
 counts misses until the next change. When the change is applied
 depends on what the group is doing:
@@ -352,7 +360,15 @@ depends on what the group is doing:
   lane *b* as its reference. The partition receives the rebased offsets of all
   eight lanes as one ordinary transfer. A host change is applied after the
   first codeword whose measurement is not complete when the change reaches
-  the group, or after the next one.
+  the group, or after the next one. The change takes three core cycles from
+  the start of the measurement of *j* + 1, or more where a history store or a
+  codeword start holds its last step. Lane *b* is the reference of codeword
+  *j* + 1 from the start of its measurement: a mark of lane *b* for *j* + 1
+  that reaches the core while the change is being applied is its reference
+  mark, and a mark of the former reference lane is measured as any other
+  lane's. Every mark that reaches the core in those cycles is measured as if
+  it came once the change is complete, except where clamp_128 acts: such a
+  mark is judged and measured against the window as it was before the change.
 * Acquiring: the change is applied at once to the seeded or kept offsets, and
   the group then acquires on lane *b*. After a move it takes the first mark of
   lane *b* whose time is at least 16 later than that of the mark that completed

@@ -319,6 +319,7 @@ package rrc_model;
     int       period;
     bit       period_marks [LANES];
     bit       period_any;
+    bit       period_void;             // period of the last mark before a reference change
     int       take_from;
     int       cursor [LANES];
 
@@ -367,6 +368,7 @@ package rrc_model;
       moves_base = 0;
       period = 0;
       period_any = 0;
+      period_void = 0;
       take_from = start_from;
       acquire_done = 0;
       for (int i = 0; i < LANES; i++) begin
@@ -473,6 +475,7 @@ package rrc_model;
       window_offset = clamp_window(window_offset - shift_by);
       reference = lane;
       misses_run = 0;
+      if (period_any) period_void = 1;
       if (point > take_from) take_from = point;
     endfunction
 
@@ -508,17 +511,17 @@ package rrc_model;
           misses_run = 0;
           return 1;
         end
+        // A period is counted unless the reference lane marked in it, taken
+        // or not. A move applies at the mark that counts, so that mark's own
+        // period is the last before the change and is never counted.
         p = n / length;
-        if (period_any && p != period) begin
+        lane = -1;
+        if (period_any && p != period && !period_void && !period_marks[reference]) begin
           lane = count_unit(period_marks, 0, seed);
-          if (lane >= 0) begin
-            acquire_change(lane, 0);
-            moves++;
-            take_from = n + 16;
-          end
         end
         if (!period_any || p != period) begin
           period = p;
+          period_void = 0;
           for (int i = 0; i < LANES; i++) period_marks[i] = 0;
         end
         for (int i = 0; i < LANES; i++) begin
@@ -528,6 +531,11 @@ package rrc_model;
           end
         end
         period_any = 1;
+        if (lane >= 0) begin
+          acquire_change(lane, 0);
+          moves++;
+          take_from = n + 16;
+        end
       end
     endfunction
 
@@ -757,12 +765,15 @@ package rrc_model;
       if (!started() || base[0] >= arrival - 24) begin
         points.push_back((started() && base[0] < arrival) ? base[0] : arrival);
 
-        // A mark of the new lane next to the change may reach the group on
-        // either side of it.
-        foreach (epoch.marks[lane][k]) begin
-          if (epoch.marks[lane][k] >= arrival - 24 && epoch.marks[lane][k] < arrival + 24) begin
-            points.push_back(epoch.marks[lane][k]);
-            points.push_back(epoch.marks[lane][k] + 1);
+        // A mark next to the change may reach the group on either side of
+        // it. For the new lane that decides the mark taken, and for every
+        // lane the period that the change leaves uncounted.
+        for (int i = 0; i < LANES; i++) begin
+          foreach (epoch.marks[i][k]) begin
+            if (epoch.marks[i][k] >= arrival - 24 && epoch.marks[i][k] < arrival + 24) begin
+              points.push_back(epoch.marks[i][k]);
+              points.push_back(epoch.marks[i][k] + 1);
+            end
           end
         end
         foreach (points[p]) begin
@@ -812,7 +823,7 @@ package rrc_model;
       end
       foreach (limit_from[k]) if (limit_from[k] >= counted) text = {text, $sformatf(" L%0d@%0d", limit_value[k], limit_from[k])};
       if (!started()) begin
-        text = {text, $sformatf(" A %0d %0d %0d %0d", start_from, take_from, period, period_any)};
+        text = {text, $sformatf(" A %0d %0d %0d %0d%0d", start_from, take_from, period, period_any, period_void)};
         for (int i = 0; i < LANES; i++) text = {text, $sformatf(" %0d%0d", period_marks[i], cursor[i])};
         for (int k = acquire_done; k < acquire_point.size(); k++) text = {text, $sformatf(" H%0d@%0d", acquire_lane[k], acquire_point[k])};
         return text;
@@ -1798,6 +1809,7 @@ package rrc_model;
       rrc_read fresh;
       rrc_read probe;
       int position;
+      int jump;
       words_checked++;
 
       // word that was on det_data when a command was taken, and words of
@@ -1845,12 +1857,14 @@ package rrc_model;
       if (fault_open) begin
         fresh = restart_read(index);
         if (fresh != null && try_read(fresh, index, data, spare, spare_wrong, spare_missing)) begin
+          // a read that ends before its first word counts from its own C0
+          jump = delivered_any ? (index - last_delivered) & 16'hFFFF : (index - read.first_index + 1) & 16'hFFFF;
+          if (jump > longest_jump) longest_jump = jump;
           close_read();
           read = fresh;
           read_ended = 0;
           restarts++;
           resync = 1;
-          if (((index - last_delivered) & 16'hFFFF) > longest_jump) longest_jump = (index - last_delivered) & 16'hFFFF;
           fault_open = 0;
           store_history(read);
           record_word(index, 0, data);

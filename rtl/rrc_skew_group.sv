@@ -84,7 +84,7 @@ module rrc_skew_group #(
   logic [7:0]  marked_q;
   logic [7:0]  unsent_q;
   logic [7:0]  unsent_d;
-  logic [7:0]  ref_error_q;                // reference mark against the measuring base
+  logic [8:0]  ref_error_q;                // reference mark or P against the window's low edge
   logic [15:0] base_q;                     // G of the codeword being measured
   logic [15:0] window_low_q;               // P + W - MARK_WINDOW
   logic [SPLIT-1:0] prior_low_q;
@@ -102,12 +102,14 @@ module rrc_skew_group #(
   rebase_t     rebase_d;
   logic        rebase_change_q;            // a reference change, not a seed
   logic        rebase_measure_q;           // started while measuring, so G and the window follow
+  logic        rebased_q;                  // last rebase step one cycle on
   logic        host_pending_q;
   logic        move_wait_q;
   logic        move_held_q;                // decided move waiting for the commit or the read's end
   logic [2:0]  move_lane_q;                // nearest candidate so far while deciding, then b
   logic        guard_q;                    // after a move in acquisition, marks near t0 are passed over
   logic [7:0]  period_q;                   // lanes marked in the current period of acquisition
+  logic        forgotten_q;                // period of base_q dropped by a reference change
   logic [3:0]  misses_q;                   // M
   logic [31:0] runs_q;                     // K, lane i at [4i+3:4i]
   logic        move_q;
@@ -130,18 +132,6 @@ module rrc_skew_group #(
   assign closed       = !write_offset[15] && (write_offset[14:0] > {6'd0, close_limit});
   assign opened       = !write_offset[15] && (write_offset[14:0] != 15'd0);
 
-  // MEASURING BASE
-  // Marks are measured against the window's low edge, or against P where the
-  // window offset lies above MARK_WINDOW, so that m - P stays within the eight
-  // bits of raw_q and ref_error_q. The filter then keeps its release form.
-  logic [9:0] window_excess;               // W - MARK_WINDOW
-  logic [7:0] base_lift;
-  logic [7:0] mark_lifted;
-
-  assign window_excess = {window_offset_q[8], window_offset_q} - {3'b000, mark_window};
-  assign base_lift     = window_excess[9] ? 8'd0 : window_excess[7:0];
-  assign mark_lifted   = mark_offset[7:0] + base_lift;
-
   // REBASE STATE
   logic rebasing;
   logic rebase_first;
@@ -149,6 +139,9 @@ module rrc_skew_group #(
   logic rebase_third;
   logic rebase_skip;
   logic measure_rebase;
+  logic rebase_settle;                     // first cycle with the new lane in force while measuring
+  logic changing;                          // rebase while measuring, up to its last step
+  logic ref_marked;                        // new lane marked before its rebase ended
 
   assign rebasing       = (rebase_q != REBASE_NONE);
   assign rebase_first   = (rebase_q == REBASE_FIRST);
@@ -156,6 +149,8 @@ module rrc_skew_group #(
   assign rebase_third   = (rebase_q == REBASE_THIRD) && !commit_hold && !seed_load;
   assign rebase_skip    = rebase_second && !rebase_change_q && (target_offset_q == 9'd0);
   assign measure_rebase = rebase_third && rebase_measure_q;
+  assign rebase_settle  = rebased_q && rebase_measure_q;
+  assign changing       = rebasing && rebase_measure_q;
 
   // MARK ACCEPTANCE
   logic       measuring;
@@ -166,6 +161,7 @@ module rrc_skew_group #(
   logic [7:0] accept;
   logic [7:0] marked_next;
   logic       ref_accept;
+  logic       ref_taken;
   logic       ref_found;
   logic       complete;
   logic       missed;
@@ -177,25 +173,47 @@ module rrc_skew_group #(
   assign near_start  = guard_q && (mark_offset[15:4] == 12'd0);
   assign accept      = (mark_valid && measuring && in_window) ? (mark_mask & ~marked_q) : 8'd0;
   assign marked_next = marked_q | accept;
-  assign ref_accept  = accept[ref_lane];
-  assign ref_found   = acquiring && !move_pending && !move_held_q && !host_apply && mark_valid
+  assign ref_accept  = accept[found_lane];
+  assign ref_taken   = ref_accept && !changing;
+  assign ref_found   = acquiring && !restart && !move_pending && !move_held_q && !host_apply && mark_valid
                        && mark_mask[found_lane] && !near_start;
-  assign complete    = measuring && ((&marked_next) || closed);
+
+  // A measurement cannot complete before its rebase has ended, so that HOLD
+  // places the next window from the final G.
+  assign complete    = measuring && !changing && ((&marked_next) || closed);
   assign missed      = closed && !ref_seen_q && !ref_accept;
 
   // ACQUISITION PERIODS
   // Marks are grouped by the period of S samples that holds their time. The
   // first mark of each period is kept in base_q until the reference mark,
   // which ends the acquisition without counting the period before it.
+  // Reference marks that are not taken still keep their period from being
+  // counted, and so do those in the cycle of a resynchronization, where the
+  // group may still be idle. A reference change drops the open period, and
+  // marks of that period are then passed over until a later one opens.
+  // The period state is cleared in the first HOLD cycle rather than by the
+  // reference mark, and the drop waits for the first rebase step, to keep
+  // both off the mark path.
+  logic        resync;
+  logic        period_mark;
+  logic        dropping;
+  logic        stale;
+  logic [7:0]  open_lanes;                 // period_q, or none once the acquisition has ended
   logic [15:0] period_bits;
   logic        later_period;
   logic        period_start;
   logic        period_count;
 
+  assign resync       = restart && !read_start;
+  assign period_mark  = mark_valid && (acquiring || resync);
+  assign dropping     = rebase_first && rebase_change_q;
+  assign open_lanes   = holding ? 8'd0 : period_q;
+  assign stale        = (forgotten_q && !holding) || (dropping && (open_lanes != 8'd0));
   assign period_bits  = ~({6'd0, span} - 16'd1);
   assign later_period = ((mark_time ^ base_q) & period_bits) != 16'd0;
-  assign period_start = acquiring && mark_valid && (later_period || (period_q == 8'd0));
-  assign period_count = acquiring && mark_valid && later_period && (period_q != 8'd0) && !ref_found;
+  assign period_start = period_mark && (later_period || ((open_lanes == 8'd0) && !stale));
+  assign period_count = period_mark && later_period && (open_lanes != 8'd0) && !open_lanes[found_lane]
+                        && !ref_found && !dropping;
 
   // TRANSFER DECISION
   logic free;
@@ -262,6 +280,7 @@ module rrc_skew_group #(
   logic [7:0]  is_target;
   logic [8:0]  target_offset;
   logic [71:0] rebased;                    // O - O_b, clamped to 9 bits
+  logic [63:0] raw_marks;                  // raw_q, lane i at [8i+7:8i]
 
   always_comb begin
     target_offset = 9'd0;
@@ -274,7 +293,7 @@ module rrc_skew_group #(
 
   for (genvar lane = 0; lane < 8; lane++) begin : g_lane
     logic       raw_clk;
-    logic [7:0] raw_q;                     // lane mark against the measuring base
+    logic [7:0] raw_q;                     // lane mark against the low edge
     logic [8:0] prior;
     logic [9:0] deviation;
     logic [8:0] shifted;
@@ -293,12 +312,14 @@ module rrc_skew_group #(
       if (!rst_n) begin
         raw_q <= 8'd0;
       end else begin
-        raw_q <= mark_lifted;
+        raw_q <= mark_offset[7:0];
       end
     end
 
+    assign raw_marks[8*lane +: 8] = raw_q;
+
     assign prior     = prior_q[9*lane +: 9];
-    assign deviation = {2'b00, raw_q} - {2'b00, ref_error_q} - {prior[8], prior};
+    assign deviation = {2'b00, raw_q} - {ref_error_q[8], ref_error_q} - {prior[8], prior};
     assign shifted   = 9'($signed(deviation) >>> shift);
     assign step      = marked_q[lane] ? shifted : 9'd0;
 
@@ -333,6 +354,9 @@ module rrc_skew_group #(
     unsent_d = send ? 8'd0 : unsent_q;
     unsent_d = unsent_d | accept;
     if (ref_accept) begin
+      unsent_d = unsent_d | marked_q;
+    end
+    if (ref_marked) begin
       unsent_d = unsent_d | marked_q;
     end
     if (ref_found || measure_rebase) begin
@@ -382,26 +406,29 @@ module rrc_skew_group #(
       move_held_q    <= 1'b0;
       move_q         <= 1'b0;
       guard_q        <= 1'b0;
+      forgotten_q    <= 1'b0;
       counted_q      <= 1'b0;
     end else begin
       mode_q         <= mode_d;
-      moved_q        <= holding;
+      moved_q        <= holding && !(rebase_second && rebase_change_q);
       sent_q         <= holding && (send_final || sent_q) && !commit && !restart && !halt;
       meas_done_q    <= send_final || (meas_done_q && !cw_started && !restart && !halt);
       miss_q         <= complete && missed && !restart && !halt;
-      ref_seen_q     <= !clear && (ref_seen_q || ref_accept);
+      ref_seen_q     <= !clear && (ref_accept || (rebase_settle ? marked_q[ref_lane] : ref_seen_q));
       marked_q       <= clear ? 8'd0 : marked_next;
       unsent_q       <= unsent_d;
       skew_valid_q   <= send && !read_halted;
       rebase_q       <= rebase_d;
       host_pending_q <= host_change || (host_pending_q && !host_apply);
-      move_wait_q    <= !restart && !halt && !host_apply && !move_apply
-                        && ((move_wait_q && (move_wanted || move_held_q)) || counted_q || period_count);
+      move_wait_q    <= !halt && !host_apply && !move_apply
+                        && ((period_count && !read_start)
+                            || (!restart && ((move_wait_q && (move_wanted || move_held_q)) || counted_q)));
       move_held_q    <= (move_decided || move_held_q) && !move_apply && !host_apply;
       move_q         <= move_apply;
       counted_q      <= complete && !restart && !halt;
       guard_q        <= (move_apply && acquiring && move_wait_q)
                         || (guard_q && !ref_found && !host_apply && !restart && !halt);
+      forgotten_q    <= !read_start && stale && !(period_mark && later_period);
     end
   end
 
@@ -602,10 +629,14 @@ module rrc_skew_group #(
   end
 
   // PERIOD MARKS
-  logic period_enable;
-  logic period_clk;
+  logic       period_enable;
+  logic       period_clk;
+  logic [7:0] period_kept;
+  logic [7:0] period_next;
 
-  assign period_enable = read_start || (acquiring && mark_valid);
+  assign period_enable = read_start || period_mark || dropping || (holding && !moved_q);
+  assign period_kept   = stale ? 8'd0 : (open_lanes | (period_mark ? mark_mask : 8'd0));
+  assign period_next   = (period_mark && later_period) ? mark_mask : period_kept;
 
   rrc_clock_gate u_period_gate (
     .clk         (clk),
@@ -617,12 +648,10 @@ module rrc_skew_group #(
   always_ff @(posedge period_clk or negedge rst_n) begin
     if (!rst_n) begin
       period_q <= 8'd0;
-    end else if (read_start || ref_found) begin
+    end else if (read_start) begin
       period_q <= 8'd0;
-    end else if (later_period) begin
-      period_q <= mark_mask;
     end else begin
-      period_q <= period_q | mark_mask;
+      period_q <= period_next;
     end
   end
 
@@ -676,11 +705,14 @@ module rrc_skew_group #(
   logic       ref_enable;
   logic       ref_clk;
   logic [9:0] window_error;                // MARK_WINDOW - W
-  logic [7:0] base_error;                  // P against the measuring base
+  logic [7:0] ref_raw;                     // new lane's mark against the low edge
+  logic       ref_set;
 
-  assign ref_enable   = ref_accept || clear || measure_rebase;
+  assign ref_marked   = rebase_settle && marked_q[ref_lane] && !clear;
+  assign ref_raw      = raw_marks[8*ref_lane +: 8];
+  assign ref_set      = clear || measure_rebase || ref_marked;
+  assign ref_enable   = ref_taken || ref_set;
   assign window_error = {3'b000, mark_window} - {window_offset_q[8], window_offset_q};
-  assign base_error   = window_error[9] ? 8'd0 : (window_error[8] ? 8'hFF : window_error[7:0]);
 
   rrc_clock_gate u_ref_gate (
     .clk         (clk),
@@ -689,14 +721,21 @@ module rrc_skew_group #(
     .gated_clk   (ref_clk)
   );
 
-  // Until the reference mark arrives the lanes are measured against P itself.
+  // Until the reference mark arrives the lanes are measured against P itself,
+  // which lies MARK_WINDOW - W above the low edge. A change applied while
+  // measuring makes the new lane's mark the reference even where it arrived
+  // before the rebase ended, and only that lane's. Such a mark is taken from
+  // the lane's own register once the lane is in force, which leaves G, the
+  // reference and the transfers as they would be had it come in that cycle.
   always_ff @(posedge ref_clk or negedge rst_n) begin
     if (!rst_n) begin
-      ref_error_q <= 8'd0;
-    end else if (clear || measure_rebase) begin
-      ref_error_q <= base_error;
+      ref_error_q <= 9'd0;
+    end else if (ref_marked) begin
+      ref_error_q <= {1'b0, ref_raw};
+    end else if (ref_set) begin
+      ref_error_q <= window_error[8:0];
     end else begin
-      ref_error_q <= mark_lifted;
+      ref_error_q <= {1'b0, mark_offset[7:0]};
     end
   end
 
@@ -706,11 +745,13 @@ module rrc_skew_group #(
   logic        base_rebase;
   logic [15:0] base_step;
   logic [15:0] base_sum;
+  logic [15:0] ref_time;
 
   assign base_rebase = rebase_second && rebase_measure_q && !acquiring;
-  assign base_enable = ref_found || ref_accept || commit || period_start || base_rebase;
+  assign base_enable = ref_found || ref_taken || ref_marked || commit || period_start || base_rebase;
   assign base_step   = base_rebase ? {{7{target_offset_q[8]}}, target_offset_q} : {6'd0, span};
   assign base_sum    = base_q + base_step;
+  assign ref_time    = window_low_q + {8'd0, ref_raw};
 
   rrc_clock_gate u_base_gate (
     .clk         (clk),
@@ -720,12 +761,16 @@ module rrc_skew_group #(
   );
 
   // A committed codeword moves the base on to the next prediction, and a
-  // rebase while measuring moves it onto the new reference lane.
+  // rebase while measuring moves it onto the new reference lane. The base
+  // stays at P until that rebase has placed the window from it, so a mark of
+  // the new lane in the meantime is taken only in the cycle after.
   always_ff @(posedge base_clk or negedge rst_n) begin
     if (!rst_n) begin
       base_q <= 16'd0;
-    end else if (commit || (base_rebase && !period_start)) begin
+    end else if ((commit || base_rebase) && !period_start) begin
       base_q <= base_sum;
+    end else if (ref_marked) begin
+      base_q <= ref_time;
     end else begin
       base_q <= mark_time;
     end
@@ -733,7 +778,9 @@ module rrc_skew_group #(
 
   // WINDOW EDGE
   // After a move in acquisition the edge holds the time of the mark that
-  // completed the count, against which the guard measures.
+  // completed the count, against which the guard measures. A reference mark
+  // found in the first rebase step reaches HOLD as W changes, so the edge is
+  // placed once more in the next cycle.
   logic        window_enable;
   logic        window_clk;
   logic [10:0] window_lead;
@@ -813,7 +860,6 @@ module rrc_skew_group #(
   // A count loads O(j) here without a transfer, for the move decision to read,
   // and so does the cycle after a rebase, so that OFFSET reads the rebased
   // offsets while the group is idle or acquiring.
-  logic rebased_q;
   logic send_enable;
   logic send_clk;
 

@@ -2690,6 +2690,282 @@ module rrc_harness
     end
   endtask
 
+  // REFERENCE MISS LIMIT OF ONE
+
+  // REF_MISS_LIMIT 1 with lane 0 dead. The first counted period moves the
+  // reference to lane 3, whose mark 10 samples after the count is passed
+  // over. That period must not be counted against lane 3, so that the group
+  // starts on lane 3's next mark. First group 0 alone, whose wait the other
+  // groups end in lag faults, then every group, so that only the move lets
+  // the read start, then lanes 1, 3 and 5 alone in group 0, each missing
+  // about a tenth of its marks.
+  task automatic test_limit_one();
+    int skews [LANES] = '{0, -8, -4, 2, 5, 8, -6, 3};
+    int first = 100;
+    int count = 40;
+    int regions [3];
+    int previous;
+    bit dead;
+    foreach (regions[r]) regions[r] = first + 64 * 6 + 64 * (count + 2) * r;
+    new_tapes(regions[2] + 64 * (count + 2));
+    for (int g = 0; g < GROUPS; g++) begin
+      for (int i = 0; i < LANES; i++) begin
+        place_lane(g, i, first, 64, 0, 5, skews[i]);
+        if (!(g == 0 && i == 0)) place_lane(g, i, regions[0], 64, 0, count - 1, skews[i]);
+        if (i != 0) place_lane(g, i, regions[1], 64, 0, count - 1, skews[i]);
+        for (int k = 0; k < count; k++) begin
+          dead = g == 0 && (i % 2 == 0 || i == 7 || test_random.chance(10));
+          if (!dead) tapes[g].place_mark(i, regions[2] + 64 * k + skews[i], 16'hF0A5);
+        end
+      end
+    end
+    clean_tapes();
+    set_clocks(RX_100, RX_100, RX_100, RX_100);
+    every_edge = '{1, 1, 1, 1};
+    power_on();
+    configure(32'h0000_1000, 32'h0010_F0A5, 32'd12, 32'h0);
+    reg_write(12'h044, 1);
+    random_coefficients(1);
+    step("offsets measured with every lane marking");
+    start_streams();
+    send_command(retry_command(OP_READ, 16'h1100));
+    wait_position(0, first + 64 * 4);
+    settle("offsets measured", 64);
+    for (int t = 0; t < TRACKS; t++) expect_offset(t, skews[t%LANES], "offsets measured");
+
+    step("REF_MISS_LIMIT 1 and group 0's reference dead, a READ without seed");
+    send_command(retry_command(OP_READ, 16'h1200));
+    rewind(regions[0] - 40);
+    previous = words_seen;
+    start_streams();
+    wait_position(0, regions[0] + 64 * (count - 2));
+    settle("group 0 dead", 64);
+    if (words_seen - previous < 64 * (count - 6)) begin
+      fail($sformatf("group 0 dead: %0d words for %0d codewords of tape", words_seen - previous, count - 2));
+    end
+    expect_lanes(3, 0, 0, 0, "group 0 dead");
+    expect_moves(1, 4'b0001, "group 0 dead");
+    check_resyncs("group 0 dead", 0, 4);
+
+    step("every group's reference dead");
+    send_command(retry_command(OP_READ, 16'h1300));
+    reg_write(12'h010, 32'h0000_0008, 4'h1);
+    expect_lanes(0, 0, 0, 0, "group 0 back on lane 0");
+    rewind(regions[1] - 40);
+    previous = words_seen;
+    start_streams();
+    wait_position(0, regions[1] + 64 * (count - 2));
+    settle("every group dead", 64);
+    if (words_seen - previous < 64 * (count - 6)) begin
+      fail($sformatf("every group dead: %0d words for %0d codewords of tape", words_seen - previous, count - 2));
+    end
+    expect_lanes(3, 3, 3, 3, "every group dead");
+    expect_moves(5, 4'b1111, "every group dead");
+
+    step("lanes 1, 3 and 5 alone marking in group 0, each missing a tenth of its marks");
+    send_command(retry_command(OP_READ, 16'h1400));
+    reg_write(12'h010, 32'h0000_8888);
+    expect_lanes(0, 0, 0, 0, "every group back on lane 0");
+    rewind(regions[2] - 40);
+    previous = words_seen;
+    start_streams();
+    wait_position(0, regions[2] + 64 * (count - 2));
+    settle("three live lanes", 64);
+    if (words_seen - previous < 64 * (count - 6)) begin
+      fail($sformatf("three live lanes: %0d words for %0d codewords of tape", words_seen - previous, count - 2));
+    end
+  endtask
+
+  // HOST CHANGE OF AN ACQUIRING GROUP TO A LIVE LANE
+
+  // Group 0's lane 0 never marks, and the host names lane 6, which marks in
+  // every codeword, while the group still counts periods. The change clears
+  // M and leaves the period open at the change uncounted, so the group must
+  // start on lane 6 with no move. The change is swept over two codewords of
+  // counting with REF_MISS_LIMIT 2 and over one with REF_MISS_LIMIT 1, each
+  // trial from its own power-on. The other groups mark at their kept
+  // offsets of 0: they end the longer waits in lag faults, and a lag fault
+  // while the read waits at its first codeword keeps offsets that the model
+  // and the design take from different codewords.
+  task automatic test_live_change();
+    int skews [LANES] = '{0, -4, 2, -1, 3, 1, 2, -2};
+    int first = 100;
+    int count = 10;
+    int limit;
+    int change;
+    int previous;
+    string where;
+    new_tapes(first + 64 * (count + 1));
+    for (int g = 0; g < GROUPS; g++) begin
+      for (int i = 0; i < LANES; i++) begin
+        if (g == 0 && i == 0) continue;
+        place_lane(g, i, first, 64, 0, count - 1, (g == 0) ? skews[i] : 0);
+      end
+    end
+    clean_tapes();
+    set_clocks(RX_100, RX_100, RX_100, RX_100);
+    step("group 0 changed to lane 6 from 10 samples before its first marks to the count that would move it");
+    for (int trial = 0; trial < 37; trial++) begin
+      limit = (trial < 21) ? 2 : 1;
+      change = (trial < 21) ? first - 10 + 6 * trial : first - 10 + 4 * (trial - 21);
+      where = $sformatf("change at vector %0d, REF_MISS_LIMIT %0d", change, limit);
+      power_on();
+      configure(32'h0000_1000, 32'h0010_F0A5, 32'd12, 32'h0);
+      reg_write(12'h044, limit);
+      send_command(retry_command(OP_READ, 16'h2000 + 16'h10 * trial));
+      rewind(0);
+      previous = words_seen;
+      start_streams();
+      wait_position(0, change);
+      reg_write(12'h010, 32'h0000_000E, 4'h1);
+      wait_position(0, first + 64 * (count - 3));
+      settle(where, 64);
+      expect_field(12'h010, 32'h7, 32'h6, {where, ": REF_LANE0"});
+      expect_moves(0, 4'b0000, where);
+      if (words_seen - previous < 64 * (count - 6)) begin
+        fail($sformatf("%s: only %0d words", where, words_seen - previous));
+      end
+    end
+  endtask
+
+  // CODEWORD STARTS WITH THE NEXT WORDS BUFFERED
+
+  // Samples from the farthest lane of the next word to the write index, the
+  // least over the groups, or -1 while a group has not started.
+  function automatic int least_lead();
+    rrc_reader reader;
+    int least;
+    int far;
+    least = -1;
+    for (int g = 0; g < GROUPS; g++) begin
+      if (!model.group_active(g)) return -1;
+      reader = model.read.lead(g);
+      if (reader.epoch != model.epochs[g] || !reader.started()) return -1;
+      far = reader.position(0);
+      for (int i = 1; i < LANES; i++) if (reader.position(i) > far) far = reader.position(i);
+      if (least < 0 || model.epochs[g].size() - far < least) least = model.epochs[g].size() - far;
+    end
+    return least;
+  endfunction
+
+  // Holds det_ready low for `cycles`, then high for good, and counts the
+  // cycles without a word until the read comes within `floor` samples of the
+  // write index. Steps that entered the read pipeline empty during the stall
+  // may cost up to four cycles in the first 16 after det_ready returns.
+  task automatic watch_catch_up(int cycles, int floor, string where);
+    int since;
+    int refill;
+    int pause;
+    int idle;
+    int longest;
+    int lead;
+    ready_mode = 0;
+    core_cycles(cycles);
+    ready_mode = 1;
+    since = 0;
+    refill = 0;
+    pause = 0;
+    idle = 0;
+    longest = 0;
+    forever begin
+      @(posedge core_clk);
+      #0.1;
+      if (!core_det_ready) continue;
+      since++;
+      lead = least_lead();
+      if (lead >= 0 && lead < floor) break;
+      if (core_det_valid === 1'b1) begin
+        if (pause > 0) begin
+          fail($sformatf("%s: %0d cycles without a word before a word of codeword 0x%04h, %0d samples buffered beyond it",
+                         where, pause, core_det_index, lead));
+        end
+        pause = 0;
+      end else if (since <= 16 && refill < 4) begin
+        refill++;
+      end else begin
+        pause++;
+        idle++;
+        if (pause > longest) longest = pause;
+      end
+    end
+    if (pause > 0) fail($sformatf("%s: %0d cycles without a word as the read caught up", where, pause));
+    $display("%s: %0d cycles of catching up, %0d without a word after the refill (%0d), longest pause %0d", where,
+             since, idle, refill, longest);
+    if (since < 400) fail($sformatf("%s: the read caught up within %0d cycles", where, since));
+  endtask
+
+  // At S = 256 the read lags the tape after a stall of 150 cycles, and lane
+  // 3 of group 0 marks 10 samples later from codeword 2 on. After a second
+  // stall lane 5 of group 2 marks 14 samples earlier from codeword 6 on and
+  // lane 6 of group 1 15 samples later from codeword 7 on. Each of those
+  // starts lies outside the lane's window and comes while the read catches
+  // up, and it must cost no cycle. Then S = 64 with every mark, the
+  // references' included, up to 10 samples from its place, independently per
+  // lane and codeword, for 150 codewords at FILTER_SHIFT 0, 1 and 2. A word a
+  // cycle reads a codeword in 64 cycles against the tape's 73.7, so no lag
+  // fault may come.
+  task automatic test_cw_pause();
+    int first = 100;
+    int count = 150;
+    int skew;
+    int previous;
+    set_clocks(RX_100, RX_100, RX_100, RX_100);
+    every_edge = '{1, 1, 1, 1};
+    new_tapes(first + 256 * 12);
+    for (int g = 0; g < GROUPS; g++) begin
+      for (int i = 0; i < LANES; i++) begin
+        for (int k = 0; k < 11; k++) begin
+          skew = 0;
+          if (g == 0 && i == 3 && k >= 2) skew = 10;
+          if (g == 2 && i == 5 && k >= 6) skew = -14;
+          if (g == 1 && i == 6 && k >= 7) skew = 15;
+          tapes[g].place_mark(i, first + 256 * k + skew, 16'hF0A5);
+        end
+      end
+    end
+    clean_tapes();
+    power_on();
+    configure(32'h0000_2020, 32'h0010_F0A5, 32'd16, 32'h0);
+    reg_write(12'h044, 0);
+    random_coefficients(1);
+    step("S = 256, a start 10 samples later on lane 3 of group 0 while the read catches up");
+    start_streams();
+    send_command(retry_command(OP_READ, 16'h3000));
+    wait (core_det_valid === 1'b1);
+    watch_catch_up(150, 56, "start 10 samples later");
+    step("starts 14 samples earlier on lane 5 of group 2 and 15 later on lane 6 of group 1 while the read catches up");
+    wait_index(16'h3005);
+    watch_catch_up(150, 56, "starts 14 earlier and 15 later");
+    wait_position(0, first + 256 * 9);
+    settle("starts outside the window", 256);
+    check_resyncs("starts outside the window", 0, 0);
+
+    new_tapes(first + 64 * (count + 2));
+    for (int g = 0; g < GROUPS; g++) begin
+      for (int i = 0; i < LANES; i++) begin
+        for (int k = 0; k < count + 1; k++) tapes[g].place_mark(i, first + 64 * k + test_random.range(-10, 10), 16'hF0A5);
+      end
+    end
+    clean_tapes();
+    for (int shift = 0; shift < 3; shift++) begin
+      step($sformatf("S = 64, marks up to 10 samples from their places, FILTER_SHIFT %0d", shift));
+      power_on();
+      configure(32'h0000_2000 | shift, 32'h0010_F0A5, 32'd23, 32'h0);
+      reg_write(12'h044, 0);
+      random_coefficients(1);
+      send_command(retry_command(OP_READ, 16'h3100 + 16'h100 * shift));
+      rewind(0);
+      previous = words_seen;
+      start_streams();
+      wait_position(0, first + 64 * (count - 1));
+      settle($sformatf("jitter at FILTER_SHIFT %0d", shift), 64);
+      check_resyncs($sformatf("jitter at FILTER_SHIFT %0d", shift), 0, 0);
+      if (words_seen - previous < 64 * (count - 2)) begin
+        fail($sformatf("jitter at FILTER_SHIFT %0d: %0d words for %0d codewords", shift, words_seen - previous, count - 1));
+      end
+    end
+  endtask
+
   // SPEED EXTREMES
 
   task automatic test_speed();
@@ -2729,6 +3005,8 @@ module rrc_harness
       "lead_sweep": return 400.0;
       "host_sweep": return 300.0;
       "workload": return 120.0;
+      "live_change": return 800.0;
+      "cw_pause": return 600.0;
       default: return 200.0;
     endcase
   endfunction
@@ -2762,6 +3040,9 @@ module rrc_harness
       "host_acquire": test_host_acquire();
       "change_counts": test_change_counts();
       "window_clamp": test_window_clamp();
+      "limit_one": test_limit_one();
+      "live_change": test_live_change();
+      "cw_pause": test_cw_pause();
       default: fail({"no test named ", name});
     endcase
   endtask
