@@ -495,7 +495,11 @@ Whenever the next words are buffered and ``det_ready`` is high, one word leaves
 per core cycle. With ``det_ready`` low, the block stops its read within a few
 cycles and loses or repeats no word. When ``det_ready`` returns after a stall,
 up to four cycles without a word can follow, while steps that entered the read
-pipeline empty leave it. The tracker keeps one measured codeword ahead of the
+pipeline empty leave it. A codeword start can also leave up to three cycles
+without a word, where a track's start moved by more than about eight samples
+against the end of its previous codeword, that codeword's last word on the
+track holds one to three of its samples, and the new start lies at sample 3
+to 7 of its word. The tracker keeps one measured codeword ahead of the
 read, so the read may lag the marks by up to one codeword. When a group's
 write index passes the low edge of the mark window of codeword *j* + 2
 (*P* + *W*\ :sub:`g` - ``MARK_WINDOW``) before codeword *j* has started, the
@@ -806,8 +810,9 @@ and sampled by registers of the top, on ``core_clk``.
    * - ``rd_cw_wait``
      - in
      - 1
-     - the read is held before a codeword start: fill the windows for the
-       pending positions
+     - the read is in the last 24 steps of its codeword or held before the
+       next codeword start: place and fill the windows for the pending
+       positions
    * - ``skew_valid``, ``skew_mask``, ``skew_offset``, ``skew_base``
      - in
      - 1, 8, 72, 16

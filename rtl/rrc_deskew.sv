@@ -45,16 +45,39 @@ module rrc_deskew (
     return ~ahead[8] & (ahead[7:0] > {5'd0, last_word});
   endfunction
 
+  // Read control raises rd_cw_wait with the step that leaves TAIL_STEPS steps
+  // in the codeword and keeps it up until the next codeword start.
+  localparam logic [4:0] TAIL_STEPS = 5'd24;
+
   // INPUT DECODE
-  logic step;
-  logic cw_step;
-  logic clear;
-  logic reading;
-  logic pending_mode;
+  logic       step;
+  logic       cw_step;
+  logic       clear;
+  logic       reading;
+  logic       pending_mode;
+  logic [4:0] cw_left;           // steps of the codeword left before this cycle's step
+  logic       cw_done;           // cw_left is 0
+  logic       boundary;
+  logic       tail;              // the read is in the last steps of a codeword
 
   assign step = rd_run & rd_en;
   assign cw_step = step & rd_cw_start;
   assign clear = rd_flush | wr_restart;
+  assign boundary = rd_cw_wait & cw_done;
+  assign tail = reading & rd_cw_wait & ~cw_done;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cw_left <= TAIL_STEPS + 5'd1;
+      cw_done <= 1'b0;
+    end else if (rd_cw_wait & ~clear) begin
+      cw_left <= cw_left - {4'd0, step};
+      cw_done <= cw_done | ((cw_left == 5'd1) & step);
+    end else begin
+      cw_left <= TAIL_STEPS + 5'd1;
+      cw_done <= 1'b0;
+    end
+  end
 
   // PENDING START
   logic        pend_clk;
@@ -132,7 +155,7 @@ module rrc_deskew (
   end
 
   // Windows follow the pending starts while nothing is read or the read is held for them.
-  assign pending_mode = pend_valid & pend_fresh & (~reading | rd_cw_wait);
+  assign pending_mode = pend_valid & pend_fresh & (~reading | boundary);
 
   // WRITE HEAD
   logic        head_clk;
@@ -235,12 +258,20 @@ module rrc_deskew (
   // registers by one shared unit, which visits the lanes in turn: the offset
   // sum is registered, the written words follow in the next cycle. A transfer
   // in between voids the result, and a step or the end of the hold skips it.
+  //
+  // In the last steps of a codeword a lane whose pending start the window
+  // cannot reach from its last words is placed early, once those words have
+  // landed. The window then keeps them in its first slots and the placed start
+  // follows them, so the base is the start's word less the kept words.
   logic [2:0]  sweep;
   logic        abs_valid;
+  logic        abs_early;
+  logic [1:0]  abs_keep;         // words of the old codeword kept in the window
   logic [2:0]  abs_lane;
   logic [2:0]  abs_low;
   logic [6:0]  abs_word;         // word of the pending start from the base word, signed
   logic [5:0]  abs_base;
+  logic [5:0]  abs_kept_base;    // base word with the kept words ahead of the start
   logic [9:0]  start_sum;
   logic [12:0] head_gap;
   logic        abs_ahead;        // the lane has written the current row
@@ -248,21 +279,31 @@ module rrc_deskew (
   logic [6:0]  abs_depth;
   logic        abs_lost;
   logic [7:0]  need_abs;
+  logic        place_early;
+  logic [1:0]  place_keep;
+  logic [7:0]  early_placed;     // lanes placed early since the codeword start
+  logic        sweep_stay;       // the lane waits for its last words to land
+  logic        sweep_back;       // the lane before the sweep waits, so it is seen again
 
   assign start_sum = {7'd0, pend_base[2:0]} + 10'd1 + {pend_offset[sweep][8], pend_offset[sweep]};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sweep <= '0;
+      sweep_back <= 1'b0;
       abs_valid <= 1'b0;
+      abs_early <= 1'b0;
     end else begin
-      sweep <= sweep + 3'd1;
-      abs_valid <= need_abs[sweep] & ~skew_valid & ~clear;
+      sweep <= sweep_back ? sweep - 3'd1 : sweep + 3'd1;
+      sweep_back <= sweep_stay & ~sweep_back;
+      abs_valid <= (need_abs[sweep] | place_early) & ~skew_valid & ~clear;
+      abs_early <= place_early;
     end
   end
 
   always_ff @(posedge clk) begin
     abs_lane <= sweep;
+    abs_keep <= place_keep;
     abs_low <= start_sum[2:0];
     abs_word <= start_sum[9:3];
     abs_base <= pend_base[8:3] + start_sum[8:3];
@@ -272,6 +313,7 @@ module rrc_deskew (
     head_gap = head_word - pend_base[15:3];
     abs_ahead = abs_lane < head_lane;
     abs_written = {{2{head_gap[8]}}, head_gap[8:0]} + {10'd0, abs_ahead} - {{4{abs_word[6]}}, abs_word};
+    abs_kept_base = abs_base - {4'd0, abs_keep};
     abs_depth = abs_ahead ? depth_high : depth_low;
     abs_lost = (head_gap[12:8] != 5'b00000) & (head_gap[12:8] != 5'b11111);
     if (~abs_written[10] & (abs_written[9:0] > {3'd0, abs_depth})) begin
@@ -293,20 +335,33 @@ module rrc_deskew (
   logic       shift_drop    [8];
   logic       shift_early   [8];  // an ordinary step frees slot 0 at the end of this cycle
   logic       rebase        [8];
+  logic       early_apply   [8];  // an early placement lands on the lane
+  logic [1:0] head_last     [8];  // window word of the fifth step after a pending start
+  logic       start_held    [8];
+  logic       keep_first    [8];  // the base word holds a fresh pending start to keep
+  logic [7:0] release_first;      // a start in the base word that the window will not keep
 
   always_comb begin
     for (int i = 0; i < 8; i++) begin
       pend_window[i] = pend_known[i] & (pend_pos[i][10:5] == 6'd0) & (pend_pos[i][4:3] != 2'd3);
       pend_first[i] = pend_known[i] & (pend_pos[i][10:3] == 8'd0);
       slot0_done[i] = (fill_count[i] != 2'd0) | (alloc_count[i] == 2'd0);
+      head_last[i] = 2'((pend_pos[i][4:0] + 5'd5) >> 3);
+      keep_first[i] = pend_fresh & pend_first[i] & ~release_first[i];
+      // A window that holds the start's words where the steps left keep them
+      // may have licensed the codeword start, so it is not placed again.
+      start_held[i] = pend_window[i] & (head_last[i] < alloc_count[i]) & (~pend_first[i] | keep_first[i] | (read_pos[i] <= 6'd2));
+      // The window does not shift in the cycle of an early placement, since the
+      // kept words are counted from the current base.
+      early_apply[i] = abs_valid & abs_early & (abs_lane == 3'(i)) & ~cw_step & ~clear & ~start_held[i];
       hold[i] = 1'b0;
       need_abs[i] = 1'b0;
 
       if (step) begin
         pos_advance[i] = cw_step ? pend_pos[i][5:0] + 6'd1 : read_pos[i] + 6'd1;
         known_advance[i] = cw_step ? (pend_window[i] & window_live[i] & ~window_lost[i]) : read_known[i];
-        hold[i] = ~cw_step & pend_fresh & pend_first[i] & (pos_advance[i] < 6'd16);
-        shift[i] = known_advance[i] & (pos_advance[i] >= 6'd8) & ~hold[i] & slot0_done[i];
+        hold[i] = ~cw_step & keep_first[i] & (pos_advance[i] < 6'd16);
+        shift[i] = known_advance[i] & (pos_advance[i] >= 6'd8) & ~hold[i] & slot0_done[i] & ~early_apply[i];
       end else if (pending_mode) begin
         // The lanes take a base change one cycle after the transfer, so the
         // window waits for it before it moves.
@@ -319,8 +374,8 @@ module rrc_deskew (
         // current position still fits in the window behind it.
         pos_advance[i] = read_pos[i];
         known_advance[i] = read_known[i];
-        hold[i] = pend_fresh & pend_first[i] & (pos_advance[i] < 6'd16);
-        shift[i] = known_advance[i] & (pos_advance[i] >= 6'd8) & ~hold[i] & slot0_done[i];
+        hold[i] = keep_first[i] & (pos_advance[i] < 6'd16);
+        shift[i] = known_advance[i] & (pos_advance[i] >= 6'd8) & ~hold[i] & slot0_done[i] & ~early_apply[i];
       end
 
       // A restart stops fetching at once but keeps positions and window
@@ -331,10 +386,61 @@ module rrc_deskew (
       if (clear) begin
         need_abs[i] = 1'b0;
       end
-      rebase[i] = abs_valid & (abs_lane == 3'(i)) & pending_mode & ~step & ~clear;
+      rebase[i] = early_apply[i] | (abs_valid & ~abs_early & (abs_lane == 3'(i)) & pending_mode & ~step & ~clear);
       shift_drop[i] = shift[i] & (alloc_count[i] != 2'd0);
       shift_early[i] = step & ~rd_cw_start & ~rd_flush & read_known[i] & (read_pos[i] >= 6'd7) & slot0_done[i] & (alloc_count[i] != 2'd0);
-      shift_early[i] = shift_early[i] & ~(pend_fresh & pend_first[i] & (read_pos[i] < 6'd15));
+      shift_early[i] = shift_early[i] & ~(keep_first[i] & (read_pos[i] < 6'd15));
+    end
+  end
+
+  // EARLY PLACEMENT
+  // The lane under the sweep is checked for an early placement. Its window can
+  // reach the pending start from the codeword's last words when the start lies
+  // from one word before the last word to one word after it. Otherwise the base
+  // word no longer holds the start for it, and it is placed once its last
+  // words have all landed, which takes at most three words after this cycle's
+  // shift. The sweep comes back to such a lane every other cycle until they have.
+  logic [3:0] pend_near [8];     // start within eight words, and its word
+  logic [3:0] near;
+  logic [5:0] tail_end;          // first sample after the codeword, from the base
+  logic [2:0] tail_words;        // words from the base to the codeword's last sample
+  logic [2:0] tail_kept;
+  logic       tail_check;
+  logic       reachable;
+
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      pend_near[i] = {pend_known[i] & (pend_pos[i][10:6] == 5'd0), pend_pos[i][5:3]};
+    end
+    near = pend_near[sweep];
+    tail_end = {1'b0, read_pos[sweep][4:0]} + {1'b0, cw_left};
+    tail_words = 3'(({1'b0, tail_end} + 7'd7) >> 3);
+    tail_kept = tail_words - {2'd0, shift[sweep]};
+    tail_check = tail & pend_fresh & ~skew_late & ~skew_valid & read_known[sweep];
+    reachable = near[3] & ({1'b0, near[2:0]} + 4'd2 >= {1'b0, tail_words} + {3'd0, tail_end[2:0] == 3'd0})
+                & (near[2:0] <= tail_words);
+    place_early = tail_check & ~reachable & ~tail_kept[2] & ({1'b0, fill_count[sweep]} >= tail_words);
+    place_keep = place_early ? tail_kept[1:0] : 2'd0;
+    sweep_stay = tail_check & ~reachable & ~tail_kept[2] & ~place_early;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      early_placed <= '0;
+    end else if (clear | cw_step) begin
+      early_placed <= '0;
+    end else if (abs_valid & rebase[abs_lane]) begin
+      early_placed[abs_lane] <= abs_early;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      release_first <= '0;
+    end else if (clear | cw_step | skew_valid) begin
+      release_first <= '0;
+    end else if (tail_check & ~reachable) begin
+      release_first <= release_first | (8'd1 << sweep);
     end
   end
 
@@ -348,8 +454,14 @@ module rrc_deskew (
   logic [1:0] issue_b_slot;
   logic [5:0] issue_b_word;
   logic [7:0] request;
+  logic       near_end;
+  logic [7:0] waiting;            // lanes near the boundary whose next word belongs to their start
+  logic [7:0] waiting_q;          // the same, registered for timing
+  logic [7:0] urgent;
   logic [1:0] pick_slot [8];
   logic [5:0] pick_word [8];
+
+  assign near_end = rd_cw_wait & ~cw_left[4];
 
   always_comb begin
     for (int i = 0; i < 8; i++) begin
@@ -364,6 +476,8 @@ module rrc_deskew (
       open = window_live[i] & ~window_lost[i] & ~clear & room & ahead & needed;
       // the lane of the pending A pick is served through that pick
       request[i] = open & ~(issue_a_valid & (issue_a_lane == 3'(i)));
+      waiting[i] = near_end & pend_fresh & pend_window[i] & (head_last[i] >= alloc_count[i]) & (alloc_count[i] >= pend_pos[i][4:3]);
+      urgent[i] = request[i] & (waiting_q[i] | (near_end & release_first[i] & ~early_placed[i]) | (alloc_count[i] < 2'd2));
       pick_slot[i] = slot_add(head_slot[i], alloc_count[i]);
       pick_word[i] = base_word[i] + {4'd0, alloc_count[i]};
     end
@@ -374,9 +488,16 @@ module rrc_deskew (
   // port A the last one. When a write blocks port A, port B takes over the A
   // pick in that cycle (same slot and word), so an A pick lands at most one
   // cycle after a B pick would and the lane's fetches stay in order.
+  //
+  // Port B, which writes never block, first serves the urgent lanes: those
+  // near the boundary that wait for a word of their start or for their last
+  // words before an early placement, and those with less than two words. While
+  // a lane waits for a word of its start, port A picks only urgent words,
+  // since any other A pick would most likely take port B over in the next cycle.
   logic [2:0] pointer;
   logic [7:0] rotated;
   logic [2:0] first;
+  logic [2:0] first_urgent;
   logic [2:0] last;
   logic       steal;
   logic       grant_b_valid;
@@ -400,11 +521,31 @@ module rrc_deskew (
         last = 3'(j);
       end
     end
+    first_urgent = 3'd0;
+    for (int j = 7; j >= 0; j--) begin
+      if (urgent[j]) begin
+        first_urgent = 3'(j);
+      end
+    end
     steal = issue_a_valid & wr_valid;
-    grant_b_lane = steal ? issue_a_lane : pointer + first;
+    if (steal) begin
+      grant_b_lane = issue_a_lane;
+    end else if (urgent != 8'd0) begin
+      grant_b_lane = first_urgent;
+    end else begin
+      grant_b_lane = pointer + first;
+    end
     grant_b_valid = steal | (rotated != 8'd0);
     grant_a_lane = pointer + last;
-    grant_a_valid = (rotated != 8'd0) & ~(grant_b_valid & (grant_a_lane == grant_b_lane));
+    grant_a_valid = (rotated != 8'd0) & ~(grant_b_valid & (grant_a_lane == grant_b_lane)) & ((waiting_q == 8'd0) | urgent[grant_a_lane]);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      waiting_q <= '0;
+    end else begin
+      waiting_q <= waiting & ~{8{clear}};
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -583,7 +724,7 @@ module rrc_deskew (
 
       // read position
       read_pos_next[i] = shift[i] ? pos_advance[i] - 6'd8 : pos_advance[i];
-      read_known_next[i] = known_advance[i] & ~rd_flush & ~rebase[i];
+      read_known_next[i] = known_advance[i] & ~rd_flush;
 
       // pending start: an offset change at once, the base change one cycle later
       base_taken = skew_late & ~skew_valid & ~rebase[i];
@@ -596,7 +737,7 @@ module rrc_deskew (
         row_new = {base_delta[10], base_delta};
       end
       if (rebase[i]) begin
-        pend_start = {9'd0, abs_low};
+        pend_start = {7'd0, abs_keep, abs_low};
       end else begin
         pend_start = {pend_pos[i][10], pend_pos[i]} - (shift[i] ? 12'd8 : 12'd0);
       end
@@ -605,14 +746,20 @@ module rrc_deskew (
       if (clear) begin
         pend_known_next[i] = 1'b0;
       end else if (rebase[i]) begin
-        pend_known_next[i] = 1'b1;
+        pend_known_next[i] = ~(abs_early & skew_valid);
       end else begin
         pend_known_next[i] = pend_known[i] & (pend_sum[11] == pend_sum[10]) & ~(base_taken & base_delta_far);
       end
 
+      // A start that moves after an early placement can fall among the kept
+      // words, whose data is not that of the start's rows, so it is placed again.
+      if (early_placed[i] & (skew_valid | base_taken)) begin
+        pend_known_next[i] = 1'b0;
+      end
+
       // written words from the base
       if (rebase[i]) begin
-        written_sum = {abs_written[7], abs_written[7:0]} + {8'd0, write_hit[i]};
+        written_sum = {abs_written[7], abs_written[7:0]} + {7'd0, abs_keep} + {8'd0, write_hit[i]};
       end else begin
         written_sum = {written[i][7], written[i]} + {8'd0, write_hit[i]} - {8'd0, shift[i]};
       end
@@ -623,11 +770,11 @@ module rrc_deskew (
 
       // window base and slots
       if (rebase[i]) begin
-        base_word_next[i] = abs_base;
+        base_word_next[i] = abs_kept_base;
       end else begin
         base_word_next[i] = base_word[i] + {5'd0, shift[i]};
       end
-      if (rd_flush | rebase[i]) begin
+      if (rd_flush) begin
         head_slot_next[i] = 2'd0;
       end else begin
         head_slot_next[i] = shift[i] ? slot_add(head_slot[i], 2'd1) : head_slot[i];
@@ -635,8 +782,8 @@ module rrc_deskew (
       // two-bit arithmetic wraps, but the result always lies in 0 to 3
       alloc_sum = alloc_count[i] + {1'b0, pick[i]} - {1'b0, shift_drop[i]};
       fill_sum = fill_count[i] + {1'b0, land[i]} - {1'b0, shift_drop[i]};
-      alloc_next[i] = (rd_flush | rebase[i]) ? 2'd0 : alloc_sum;
-      fill_next[i] = (rd_flush | rebase[i]) ? 2'd0 : fill_sum;
+      alloc_next[i] = rd_flush ? 2'd0 : (rebase[i] ? abs_keep : alloc_sum);
+      fill_next[i] = rd_flush ? 2'd0 : (rebase[i] ? abs_keep : fill_sum);
       live_next[i] = ~clear & (window_live[i] | rebase[i]);
       if (clear) begin
         lost_next[i] = 1'b0;
@@ -743,8 +890,10 @@ module rrc_deskew (
   logic [8:0] reach;
   logic       ready_next;
   logic       cw_ready_next;
+  logic [5:0] hold_limit;        // last position from which the codeword's steps keep the base word
 
   assign reach = {1'b0, avail_margin} + 9'd5;
+  assign hold_limit = (tail & (cw_left < 5'd6)) ? 6'd15 - {3'd0, cw_left[2:0]} : 6'd10;
 
   always_comb begin
     ready_next = ~clear & reading & ~pending_mode;
@@ -752,7 +901,6 @@ module rrc_deskew (
     for (int i = 0; i < 8; i++) begin
       logic [8:0] ahead;
       logic [1:0] read_last;
-      logic [1:0] pend_last;
       logic       usable;
       logic       kept;
       logic       issuing;
@@ -764,7 +912,6 @@ module rrc_deskew (
       ahead = {written[i][7], written[i]} - {3'd0, reach[8:3]};
       usable = window_live[i] & ~window_lost[i];
       read_last = 2'((read_pos[i][4:0] + 5'd5) >> 3);
-      pend_last = 2'((pend_pos[i][4:0] + 5'd5) >> 3);
 
       issuing = (issue_a_valid & (issue_a_lane == 3'(i))) | (issue_b_valid & (issue_b_lane == 3'(i)));
       moved = steal & (issue_a_lane == 3'(i));
@@ -772,13 +919,14 @@ module rrc_deskew (
       read_late = issuing & ((newest == read_pos[i][4:3]) | ((newest == read_pos[i][4:3] + 2'd1) & (read_pos[i][2:0] >= 3'd6 - {2'd0, moved})));
       pend_late = issuing & ((newest == pend_pos[i][4:3]) | ((newest == pend_pos[i][4:3] + 2'd1) & moved & (pend_pos[i][2:0] == 3'd7)));
 
-      // Up to five unseen steps must not move the base past a pending start in slot 0.
-      kept = pending_mode | ~read_known[i] | ~pend_first[i] | (read_pos[i] <= 6'd2) | (pend_fresh & (read_pos[i] <= 6'd10));
+      // Up to five unseen steps, and in the last steps of a codeword exactly
+      // those left, must not move the base past a pending start in slot 0.
+      kept = pending_mode | ~read_known[i] | ~pend_first[i] | (read_pos[i] <= 6'd2) | (keep_first[i] & (read_pos[i] <= hold_limit));
 
       if (~(read_known[i] & usable & (read_pos[i] <= 6'd18) & (read_last < alloc_count[i]) & ~read_late & is_written(read_pos[i][4:0], reach[2:0], ahead))) begin
         ready_next = 1'b0;
       end
-      if (~(pend_window[i] & usable & kept & (pend_pos[i][4:0] <= 5'd18) & (pend_last < alloc_count[i]) & ~pend_late & is_written(pend_pos[i][4:0], reach[2:0], ahead))) begin
+      if (~(pend_window[i] & usable & kept & (pend_pos[i][4:0] <= 5'd18) & (head_last[i] < alloc_count[i]) & ~pend_late & is_written(pend_pos[i][4:0], reach[2:0], ahead))) begin
         cw_ready_next = 1'b0;
       end
     end

@@ -65,6 +65,11 @@ module rrc_read_control (
   // Steps that avail_cw_ready covers after a codeword start.
   localparam logic [2:0] START_CREDIT = 3'd5;
 
+  // rd_cw_wait rises with the step that leaves this many steps in the
+  // codeword, so that the partitions can place the next starts while the
+  // last words are read. The deskew buffer counts the same number.
+  localparam logic [9:0] TAIL_STEPS = 10'd24;
+
   typedef enum logic [1:0] {
     IDLE,
     WAIT,
@@ -91,6 +96,7 @@ module rrc_read_control (
   logic       meas_ok;
   logic       reading;
   logic       at_boundary;
+  logic       in_tail;
   logic       any_fault;
   logic       groups_up;
 
@@ -125,6 +131,7 @@ module rrc_read_control (
   assign issue_step = !take_start && !take_fault && (state_q == RUN) && !at_boundary && (run_ok || bubble_out)
                       && ((credit_q != 3'd0) || (&avail_ready));
   assign flush_d = take_start || take_fault;
+  assign in_tail = (state_q == RUN) && (position_q + {9'd0, issue_step} >= cw_length - TAIL_STEPS);
 
   // Without a step the pipeline advances only while det_ready is high. An
   // empty step that enters while the detector stalls stays between the words
@@ -195,7 +202,7 @@ module rrc_read_control (
       rd_en <= issue_cw || issue_step;
       rd_cw_start <= issue_cw;
       rd_take <= commit_taken;
-      rd_cw_wait <= reading && at_boundary && !issue_cw && !flush_d;
+      rd_cw_wait <= reading && (at_boundary || in_tail) && !issue_cw && !flush_d;
       read_start <= take_start;
       read_resync <= take_resync;
     end
