@@ -105,17 +105,33 @@ reason = "scan_mode hands the reset pins straight to the flops, so shifting neve
 
 [[allow]]
 what = "unread_input"
-names = ["cfg_wr_data"]
-reason = "one register bus serves every partition register; with EQ_TAPS = 2 the fields of taps 2 and 3 and the unused bits between fields are ignored, as the COEF register specifies"
+names = ["cfg_wr_data[21]", "cfg_wr_data[22]", "cfg_wr_data[23]", "cfg_wr_data[24]", "cfg_wr_data[25]", "cfg_wr_data[26]", "cfg_wr_data[27]", "cfg_wr_data[28]", "cfg_wr_data[29]", "cfg_wr_data[30]", "cfg_wr_data[31]"]
+reason = "one register bus serves every partition register; with EQ_TAPS = 2 bits [31:21], the fields of taps 2 and 3 and the unused bits between them, are read by no register, as the COEF register specifies"
 
-# The deskew's per-lane arrays (written, fill_count, alloc_count, pend_pos) are
-# not retimed: synthesis names them by element and the RTL check by flattened
-# bit, so it pairs none of them. Synthesis can name them by bit, but only for
-# the whole design, which renames about 1,175 register bits at both levels,
-# among them the synchronizer stages and the crossing registers that the
-# constraints, the layout and the crossing entries name. The equivalence proof
-# of the final netlist against the RTL (make equivalence-final, run by make
-# signoff) covers them.
+# The deskew's per-lane arrays (the first eleven names) are not retimed:
+# synthesis names them by element and the RTL check by flattened bit, and
+# pairs none of them. The registers after them have next states that read
+# those arrays, so the check cannot prove them either. Synthesis can name the arrays by bit, but only for the whole design,
+# which renames about 1,175 register bits at both levels, among them the
+# synchronizer stages and crossing registers that the constraints, the layout
+# and the crossing entries name. The equivalence proof of the final netlist
+# against the RTL (make equivalence-final, run by make signoff) covers them.
 [[retimed]]
-registers = ["u_deskew.*"]
-reason = "not retimed: unpacked arrays named per element by synthesis and per flattened bit by the RTL check; the final netlist is proved equal to the RTL by the project's equivalence run"
+registers = [
+    "u_deskew.written*", "u_deskew.pend_pos*", "u_deskew.pend_near*",
+    "u_deskew.base_word*", "u_deskew.read_pos*", "u_deskew.head_slot*",
+    "u_deskew.fill_count*", "u_deskew.alloc_count*", "u_deskew.abs_keep*",
+    "u_deskew.issue_a_slot*", "u_deskew.issue_b_slot*", "u_deskew.abs_early",
+    "u_deskew.abs_valid", "u_deskew.avail_cw_ready", "u_deskew.avail_ready",
+    "u_deskew.drop", "u_deskew.early_placed", "u_deskew.gap_open",
+    "u_deskew.head_lane", "u_deskew.head_word", "u_deskew.issue_a_lane",
+    "u_deskew.issue_a_valid", "u_deskew.issue_a_word", "u_deskew.issue_b_lane",
+    "u_deskew.issue_b_valid", "u_deskew.issue_b_word", "u_deskew.land_a_valid",
+    "u_deskew.land_b_valid", "u_deskew.overrun", "u_deskew.pend_known",
+    "u_deskew.pointer", "u_deskew.read_a_slot", "u_deskew.read_a_valid",
+    "u_deskew.read_b_slot", "u_deskew.read_b_valid", "u_deskew.read_known",
+    "u_deskew.release_first", "u_deskew.rows_valid", "u_deskew.select_samples",
+    "u_deskew.sweep_back", "u_deskew.waiting_q", "u_deskew.window_live",
+    "u_deskew.window_lost"
+]
+reason = "not retimed: per-lane arrays named per element by synthesis and per flattened bit by the RTL check, and the registers whose next state reads them; the final netlist is proved equal to the RTL by the project's equivalence run"
