@@ -704,14 +704,7 @@ under ``rtl/`` has changed since. From here an RTL change needs a reason from a
 report, a review or a failing test, stated in its commit and in a run record.
 
 The outlines are those of the frozen RTL's layout runs (run record *Sign-off
-of the frozen RTL*), as ``flow/floorplan.tcl`` derives them. The partition
-keeps its outline since (``fixed_die_height`` in its configuration), so a
-larger RTL raises its utilization instead: release 1.3's partition places at
-55.5%. The top's outline is derived again from each synthesis, because the
-reference move of release 1.2 makes the top's own logic a third larger; at
-the outline below that top places at 53.9% and its global route fails
-between merge SRAM 2 and partition 2, so release 1.3's top is 6651.84 x
-1338.12 um, 30.24 um over the limit (run record *Release 1.3*). A level's core
+of the frozen RTL*), as ``flow/floorplan.tcl`` derives them. A level's core
 holds its standard cells, every flop counted at the size of its scan twin
 with the scan-enable tree added, and its SRAMs, at the level's utilization.
 The partition keeps the strip's width of 1644.00 um and its height is rounded

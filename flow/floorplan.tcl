@@ -80,13 +80,6 @@ if {$level eq "rrc_group"} {
     set rx_band [expr {$rx_band_rows * $row_height}]
     set core_height [expr {ceil(($needed_area + $partition_area) / $core_width / $row_height) * $row_height + $rx_band}]
 }
-puts [format "core height %.2f um at the utilization target" $core_height]
-
-# The strip's height is the neighbours', so a level whose outline is fixed
-# keeps it and its utilization rises instead.
-if {[info exists fixed_die_height]} {
-    set core_height [expr {round(($fixed_die_height - 2 * $margin_y) / $row_height) * $row_height}]
-}
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 initialize_floorplan -site CoreSite \

@@ -5,7 +5,6 @@ set block_masters {}
 # FLOORPLAN
 set utilization 0.53
 set utilization_band {0.02 0.03}  ;# below and above, for the repair after placement
-set fixed_die_height 929.88     ;# outline since RTL freeze, see the plan
 set die_width 1644.00           ;# from the strip, see the plan
 set core_margin 7.5
 set deskew_master RM_IHPSG13_2P_512x32_c2_bm_bist
