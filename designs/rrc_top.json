@@ -110,7 +110,7 @@
       "+test=resets,row_restart,host_acquire,live_change",
       "+test=reset_sweep,long_reset",
       "+test=marks,ref_death,limit_one",
-      "+test=offsets,steps",
+      "+test=offsets,steps,lead_command",
       "+test=reread,host_sweep,cw_pause",
       "+test=backpressure,stale_ref",
       "+test=registers,ref_resync,change_counts",

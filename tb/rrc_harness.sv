@@ -705,6 +705,67 @@ module rrc_harness
     end
   end
 
+  // READ PACE
+  // While every group's read lies behind its write index by pace_floor
+  // samples plus AVAIL_MARGIN and MARK_WINDOW, a cycle of det_ready high must
+  // move a word. Up to four cycles are free in the first 16 after det_ready
+  // returns. A codeword start may cost up to three more, counted from the
+  // last word of the codeword before it to word 23 of its own, since a
+  // moved start can hold a track's window for its first three words.
+  int     pace_floor = 56;
+  int     pace_log = 0;
+  int     pace_faults = 0;
+  int     pace_gap = 0;
+  int     pace_refill = 0;
+  int     pace_since = 0;
+  int     pace_start = 0;      // cycles charged to the start of pace_index
+  int     pace_longest = 0;
+  int     pace_word = 0;       // word of pace_index last sent
+  logic [15:0] pace_index = '0;
+
+  always @(posedge core_clk) begin
+    int lead;
+    int word;
+    if (core_live && core_rst_n) begin
+      if (!core_det_ready) begin
+        pace_since = 0;
+        pace_refill = 0;
+        pace_gap = 0;
+      end else begin
+        pace_since++;
+        lead = least_lead();
+        if (lead < pace_floor + int'(register_value(12'h004) >> 12 & 8'hFF) + int'(register_value(12'h00C) & 7'h7F)) begin
+          pace_gap = 0;
+        end else if (core_det_valid === 1'b1) begin
+          word = (core_det_index == pace_index) ? pace_word + 1 : 0;
+          if (word == 0) pace_start = 0;
+          if (word < 24) pace_start += pace_gap;
+          if (pace_gap > 0 && pace_log > 0) begin
+            $display("%0.1f ns: %0d cycles without a word before word %0d of codeword 0x%04h, %0d after det_ready rose, lead %0d",
+                     $realtime, pace_gap, word, core_det_index, pace_since, lead);
+          end
+          if (pace_gap > 0 && (word >= 24 || pace_start > 3)) begin
+            pace_faults++;
+            if (pace_faults <= 4) begin
+              fail($sformatf("%0d cycles of det_ready high without a word before word %0d of codeword 0x%04h (%0d at its start), %0d samples buffered",
+                             pace_gap, word, core_det_index, pace_start, lead));
+            end
+          end
+          if (pace_gap > pace_longest) pace_longest = pace_gap;
+          pace_gap = 0;
+        end else if (pace_since <= 16 && pace_refill < 4) begin
+          pace_refill++;
+        end else begin
+          pace_gap++;
+        end
+      end
+      if (core_det_valid === 1'b1 && core_det_ready) begin
+        pace_word = (core_det_index == pace_index) ? pace_word + 1 : 0;
+        pace_index = core_det_index;
+      end
+    end
+  end
+
   // PORT ASSERTIONS
 
   logic         last_valid = 1'b0;
@@ -2964,6 +3025,82 @@ module rrc_harness
         fail($sformatf("jitter at FILTER_SHIFT %0d: %0d words for %0d codewords", shift, words_seen - previous, count - 1));
       end
     end
+    pace_under_jitter();
+  endtask
+
+  // S = 256 with every lane but the references up to 4 samples from its
+  // place, drawn anew for each codeword, so that most starts move against the
+  // end of the codeword before them. det_ready drops for 150 cycles every
+  // fourth codeword, and the read spends most of the run catching up.
+  task automatic pace_under_jitter();
+    int first = 100;
+    int count = 32;
+    int skew;
+    set_clocks(RX_100, RX_100, RX_100, RX_100);
+    every_edge = '{1, 1, 1, 1};
+    new_tapes(first + 256 * (count + 2));
+    for (int g = 0; g < GROUPS; g++) begin
+      for (int i = 0; i < LANES; i++) begin
+        for (int k = 0; k < count + 1; k++) begin
+          skew = (i == 0) ? 0 : test_random.range(-4, 4);
+          tapes[g].place_mark(i, first + 256 * k + skew, 16'hF0A5);
+        end
+      end
+    end
+    clean_tapes();
+    step("S = 256, starts moving by up to 8 samples while the read catches up");
+    power_on();
+    configure(32'h0000_2020, 32'h0010_F0A5, 32'd23, 32'h0);
+    reg_write(12'h044, 0);
+    random_coefficients(1);
+    send_command(retry_command(OP_READ, 16'h3400));
+    rewind(0);
+    start_streams();
+    wait (core_det_valid === 1'b1);
+    pace_longest = 0;
+    for (int k = 0; k < count / 4 - 1; k++) begin
+      ready_mode = 0;
+      core_cycles(150);
+      ready_mode = 1;
+      wait_position(0, first + 256 * (4 * k + 5));
+    end
+    settle("starts moving while the read catches up", 256);
+    check_resyncs("starts moving while the read catches up", 0, 0);
+    $display("starts moving while the read catches up: longest pause %0d", pace_longest);
+  endtask
+
+  // Every lane but the reference leads it by 6 to 20 samples, and READ
+  // commands are taken from 24 to 2 samples before a reference mark, so that
+  // the leading lanes start in rows written before the command. Those rows
+  // are still valid and must be read.
+  task automatic test_lead_command();
+    int first = 100;
+    int mark;
+    int skew;
+    set_clocks(RX_100, RX_100, RX_100, RX_100);
+    every_edge = '{1, 1, 1, 1};
+    new_tapes(first + 64 * 60);
+    for (int g = 0; g < GROUPS; g++) begin
+      for (int i = 0; i < LANES; i++) begin
+        skew = (i == 0) ? 0 : -6 - (2 * i + 3 * g) % 15;
+        for (int k = 0; k < 58; k++) tapes[g].place_mark(i, first + 64 * k + skew, 16'hF0A5);
+      end
+    end
+    clean_tapes();
+    power_on();
+    configure(32'h0000_1000, 32'h0010_F0A5, 32'd23, 32'h0);
+    reg_write(12'h044, 0);
+    random_coefficients(1);
+    step("READ commands from 24 to 2 samples before a reference mark, lanes leading by 6 to 20");
+    start_streams();
+    for (int trial = 0; trial < 12; trial++) begin
+      mark = first + 64 * (4 * trial + 2);
+      wait_position(0, mark - 24 + 2 * trial);
+      send_command(retry_command(OP_READ, 16'h3800 + 16'h10 * trial));
+      wait_position(0, mark + 64 * 3);
+    end
+    settle("commands ahead of the reference mark", 64);
+    check_resyncs("commands ahead of the reference mark", 0, 0);
   endtask
 
   // SPEED EXTREMES
@@ -3043,6 +3180,7 @@ module rrc_harness
       "limit_one": test_limit_one();
       "live_change": test_live_change();
       "cw_pause": test_cw_pause();
+      "lead_command": test_lead_command();
       default: fail({"no test named ", name});
     endcase
   endtask
@@ -3097,6 +3235,7 @@ module rrc_harness
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("verbose=%d", verbose));
+    void'($value$plusargs("pace_log=%d", pace_log));
     void'($value$plusargs("ref_miss_limit=%d", limit_override));
     if ($test$plusargs("trace")) rrc_reader::trace = 1;
     tape_random = new(seed);
