@@ -415,28 +415,23 @@ Open:
   the register file's filter setting to tracker group 0, and hold +0.030 ns
   on ``retry_data`` at the fast corner.
 
-Release 1.2
------------
+Releases 1.2 and 1.3
+--------------------
 
-Release 1.2 is released from its best routed ECO database and is not signed
-off (README, *Status*; run record *Release 1.2*). For the chip it changes
-the register map only:
+Release 1.2 added the automatic move of a group's reference lane as an ECO
+of release 1.1's top, and release 1.3 repairs three of its defects and lays
+both levels out anew; neither is signed off (README, *Status*; run records
+*Release 1.2* and *Release 1.3*). For the chip they change the register map:
 ``REF`` gains a per-group update bit, ``REF_MOVE`` (0x044) and
 ``MOVE_COUNT`` (0x048) are new, and ``STATUS`` gains ``ref_moved`` in bits 4
 to 7 (*Interface of reedbuck-rrc*, *Registers* and *Release 1.1*). A driver
-of release 1.1 that writes ``REF`` without the update bits changes no lane in
-release 1.2. A ``WINDOW`` write applies at once, also to a window that is
-open, as the interface note now states for both releases. Nothing changes at
-the pins, in the outline or in the power and
-clock plans, since the change is an ECO of the released top. Its ECO database
-does not route clean (run record *Release 1.2 ECO*), so release 1.2 is not
-signed off. ``make views-eco`` writes the same set of views from that
-database into ``build/rrc_top_eco/handoff/rrc_top/views``; in release 1.2's
-release run (``make signoff`` at commit 0116ae3) their SDC passed the same
-check against their sources (40 of 40), but they describe a layout with
-shorts and unrepaired timing and are not for the chip. Every view and figure
-in this note is release 1.1's; a chip that needs the automatic move waits
-for a release whose ECO is signed off.
+of release 1.1 that writes ``REF`` without the update bits changes no lane.
+A ``WINDOW`` write applies at once, also to a window that is open. Release
+1.3 also changes the outlines: its partition is 1644.00 x 941.22 um and its
+top 6651.84 x 1349.46 um, over the strip's height, and the top does not
+route clean, so it has no hand-off views. Every view and figure in this note
+is release 1.1's; a chip that needs the automatic move waits for a release
+that is signed off.
 
 Runs
 ----

@@ -707,7 +707,7 @@ The outlines are those of the frozen RTL's layout runs (run record *Sign-off
 of the frozen RTL*), as ``flow/floorplan.tcl`` derives them. The flow derives
 them again from each synthesis, and release 1.3's RTL no longer fits them:
 the partition is 1644.00 x 941.22 um with the deskew's early placement of
-the next codeword's starts, and the top 6651.84 x 1338.12 um, since release
+the next codeword's starts, and the top 6651.84 x 1349.46 um, since release
 1.2's reference move makes the top's own logic a third larger. At the
 outlines below, the partition would place at 55.5% and the top at 53.9%,
 where its global route fails between merge SRAM 2 and partition 2 (run

@@ -290,6 +290,62 @@ for the top.
      - 0 / 0 / 4,661 (sign-off's check: 5,630, 2,147 shorts)
      - 561,092 / 589,865 / 675,310 (cells only)
      - *Release 1.2*
+   * - release 1.3 top of commit 50a2e0f (release 1.2 folded in), on release
+       1.1's partition
+     - finish
+     - +0.257
+     - 0
+     - +0.110
+     - 0
+     - 0
+     - not recorded
+     - *Release 1.3*
+   * - release 1.3 partition with the outline fixed in the flow (withdrawn,
+       the flow is locked)
+     - finish
+     - +1.135
+     - 0
+     - +0.106
+     - 0
+     - 0
+     - not recorded
+     - *Release 1.3*
+   * - release 1.3 top at its outline on that partition (withdrawn)
+     - global route
+     - not reached
+     - not reached
+     - not reached
+     - 1,037
+     - not reached
+     - not recorded
+     - *Release 1.3*
+   * - release 1.3 top derived on that partition (withdrawn)
+     - finish
+     - +0.275
+     - 0
+     - +0.107
+     - 0
+     - 0
+     - not recorded
+     - *Release 1.3*
+   * - release 1.3 partition (commit 91e653e), clean checkout
+     - finish
+     - +0.751
+     - 0
+     - +0.108
+     - 0
+     - 0
+     - 872,727
+     - *Release 1.3*
+   * - release 1.3 top (commit 91e653e), clean checkout
+     - route, stopped
+     - +0.332 (global route)
+     - 0
+     - +0.046 (global route)
+     - 0
+     - 46
+     - not recorded
+     - *Release 1.3*
 
 Top runs 1 to 6 give slack after the clock trees, since they stop at global
 route. Sign-off figures are in *Partition from placement to GDS* and
