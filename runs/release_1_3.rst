@@ -222,9 +222,13 @@ locked and the lock check failed on the two changed files, so the change was
 withdrawn (commit e966e3b). Fixing the top's height at its outline as well
 placed the top at 53.9%, where the global route failed between merge SRAM 2
 and partition 2 (1,324 nets across 1,015 tracks, 1,037 gcell edges short).
-Within the locked flow the top routes only where the partition keeps its
-former height, which needs about 4,000 um2 less partition logic (the deskew
-mend added 7,300 um2); that was not tried.
+Within the locked flow the top routed clean only where the partition kept
+its former height, which needs about 4,000 um2 less partition logic as the
+floorplan counts it (the deskew mend added 7,300 um2). In a scratch copy,
+registering the equalizer's rounded sum (12 bits a lane) in place of its
+28-bit product stage gave 11,427 um2 less, 241 rows, the same output on the
+twelve bench runs at seed 1 and no synthesis path within 0.2 ns of failing;
+it was not laid out, proved or taken into the sources.
 
 Release run
 -----------
