@@ -276,6 +276,7 @@ module rrc_deskew (
   logic [12:0] head_gap;
   logic        abs_ahead;        // the lane has written the current row
   logic [10:0] abs_written;
+  logic [8:0]  abs_kept_written; // written words from the kept base
   logic [6:0]  abs_depth;
   logic        abs_lost;
   logic [7:0]  need_abs;
@@ -314,6 +315,7 @@ module rrc_deskew (
     abs_ahead = abs_lane < head_lane;
     abs_written = {{2{head_gap[8]}}, head_gap[8:0]} + {10'd0, abs_ahead} - {{4{abs_word[6]}}, abs_word};
     abs_kept_base = abs_base - {4'd0, abs_keep};
+    abs_kept_written = {abs_written[7], abs_written[7:0]} + {7'd0, abs_keep};
     abs_depth = abs_ahead ? depth_high : depth_low;
     abs_lost = (head_gap[12:8] != 5'b00000) & (head_gap[12:8] != 5'b11111);
     if (~abs_written[10] & (abs_written[9:0] > {3'd0, abs_depth})) begin
@@ -358,7 +360,7 @@ module rrc_deskew (
       need_abs[i] = 1'b0;
 
       if (step) begin
-        pos_advance[i] = cw_step ? pend_pos[i][5:0] + 6'd1 : read_pos[i] + 6'd1;
+        pos_advance[i] = (cw_step ? pend_pos[i][5:0] : read_pos[i]) + 6'd1;
         known_advance[i] = cw_step ? (pend_window[i] & window_live[i] & ~window_lost[i]) : read_known[i];
         hold[i] = ~cw_step & keep_first[i] & (pos_advance[i] < 6'd16);
         shift[i] = known_advance[i] & (pos_advance[i] >= 6'd8) & ~hold[i] & slot0_done[i] & ~early_apply[i];
@@ -458,8 +460,10 @@ module rrc_deskew (
   logic [7:0] waiting;            // lanes near the boundary whose next word belongs to their start
   logic [7:0] waiting_q;          // the same, registered for timing
   logic [7:0] urgent;
-  logic [1:0] pick_slot [8];
-  logic [5:0] pick_word [8];
+  logic [1:0] pick_a_slot;
+  logic [5:0] pick_a_word;
+  logic [1:0] pick_b_slot;
+  logic [5:0] pick_b_word;
 
   assign near_end = rd_cw_wait & ~cw_left[4];
 
@@ -478,8 +482,6 @@ module rrc_deskew (
       request[i] = open & ~(issue_a_valid & (issue_a_lane == 3'(i)));
       waiting[i] = near_end & pend_fresh & pend_window[i] & (head_last[i] >= alloc_count[i]) & (alloc_count[i] >= pend_pos[i][4:3]);
       urgent[i] = request[i] & (waiting_q[i] | (near_end & release_first[i] & ~early_placed[i]) | (alloc_count[i] < 2'd2));
-      pick_slot[i] = slot_add(head_slot[i], alloc_count[i]);
-      pick_word[i] = base_word[i] + {4'd0, alloc_count[i]};
     end
   end
 
@@ -538,6 +540,11 @@ module rrc_deskew (
     grant_b_valid = steal | (rotated != 8'd0);
     grant_a_lane = pointer + last;
     grant_a_valid = (rotated != 8'd0) & ~(grant_b_valid & (grant_a_lane == grant_b_lane)) & ((waiting_q == 8'd0) | urgent[grant_a_lane]);
+    // slot and word of each pick: the next one after the lane's allocated slots
+    pick_a_slot = slot_add(head_slot[grant_a_lane], alloc_count[grant_a_lane]);
+    pick_a_word = base_word[grant_a_lane] + {4'd0, alloc_count[grant_a_lane]};
+    pick_b_slot = slot_add(head_slot[grant_b_lane], alloc_count[grant_b_lane]);
+    pick_b_word = base_word[grant_b_lane] + {4'd0, alloc_count[grant_b_lane]};
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -609,11 +616,11 @@ module rrc_deskew (
 
   always_ff @(posedge clk) begin
     issue_a_lane <= grant_a_lane;
-    issue_a_slot <= pick_slot[grant_a_lane];
-    issue_a_word <= pick_word[grant_a_lane];
+    issue_a_slot <= pick_a_slot;
+    issue_a_word <= pick_a_word;
     issue_b_lane <= grant_b_lane;
-    issue_b_slot <= steal ? issue_a_slot : pick_slot[grant_b_lane];
-    issue_b_word <= steal ? issue_a_word : pick_word[grant_b_lane];
+    issue_b_slot <= steal ? issue_a_slot : pick_b_slot;
+    issue_b_word <= steal ? issue_a_word : pick_b_word;
     read_a_lane <= issue_a_lane;
     read_a_slot <= issue_a_slot;
     read_b_lane <= issue_b_lane;
@@ -714,8 +721,8 @@ module rrc_deskew (
   always_comb begin
     for (int i = 0; i < 8; i++) begin
       logic [11:0] pend_start;
-      logic [11:0] row_new;
-      logic [11:0] row_old;
+      logic [9:0]  offset_move;
+      logic [11:0] row_move;
       logic [11:0] pend_sum;
       logic        base_taken;
       logic [8:0]  written_sum;
@@ -728,20 +735,20 @@ module rrc_deskew (
 
       // pending start: an offset change at once, the base change one cycle later
       base_taken = skew_late & ~skew_valid & ~rebase[i];
-      row_new = 12'd0;
-      row_old = 12'd0;
+      // The offset's move, new less old, fits in ten bits.
+      offset_move = {skew_offset[9*i+8], skew_offset[9*i +: 9]} - {pend_offset[i][8], pend_offset[i]};
+      row_move = 12'd0;
       if (skew_valid & skew_mask[i]) begin
-        row_new = {{3{skew_offset[9*i+8]}}, skew_offset[9*i +: 9]};
-        row_old = 12'd0 - {{3{pend_offset[i][8]}}, pend_offset[i]};
+        row_move = {{2{offset_move[9]}}, offset_move};
       end else if (base_taken) begin
-        row_new = {base_delta[10], base_delta};
+        row_move = {base_delta[10], base_delta};
       end
       if (rebase[i]) begin
         pend_start = {7'd0, abs_keep, abs_low};
       end else begin
         pend_start = {pend_pos[i][10], pend_pos[i]} - (shift[i] ? 12'd8 : 12'd0);
       end
-      pend_sum = pend_start + row_new + row_old;
+      pend_sum = pend_start + row_move;
       pend_pos_next[i] = pend_sum[10:0];
       if (clear) begin
         pend_known_next[i] = 1'b0;
@@ -758,11 +765,8 @@ module rrc_deskew (
       end
 
       // written words from the base
-      if (rebase[i]) begin
-        written_sum = {abs_written[7], abs_written[7:0]} + {7'd0, abs_keep} + {8'd0, write_hit[i]};
-      end else begin
-        written_sum = {written[i][7], written[i]} + {8'd0, write_hit[i]} - {8'd0, shift[i]};
-      end
+      written_sum = (rebase[i] ? abs_kept_written : {written[i][7], written[i]})
+                    + {8'd0, write_hit[i]} - {8'd0, shift[i] & ~rebase[i]};
       written_next[i] = written_sum[7:0];
       if (written_sum[8] != written_sum[7]) begin
         written_next[i] = written_sum[8] ? 8'h80 : 8'h7f;
