@@ -38,7 +38,12 @@ if {[llength $gates]} {
 }
 
 # BUILD
-synthesize -stages $out/stages
+# The partition is built at high effort, which gives it about half a percent
+# less cell area for a run of half a minute; its outline is derived from that
+# area. The top stays at the default effort.
+set high_effort_levels {rrc_group}
+set effort [expr {$top in $high_effort_levels ? "high" : "medium"}]
+synthesize -effort $effort -stages $out/stages
 
 # REPORTS
 report_results > $out/results.txt
