@@ -565,7 +565,13 @@ Top
   follow merge SRAM 1 at the middle of the strip, also MX, 20 um apart, and
   merge SRAM 2 moves east as far as they need (13.6 um).
 * Each skew tracker group exchanges marks and offsets with its own partition
-  and only seeds from and commits to the history. A placement region therefore
+  and only seeds from and commits to the history. Each of the five words of a
+  history bank holds 15 bits of every group's 72 (the last 12 bits and the
+  group's reference lane), and each group counts the store's words itself, so
+  a group sends 15 wires to the history and takes 15 from its read register.
+  With the groups' 72-bit offset buses at the history, the wires of groups 0,
+  2 and 3 ran over merge SRAMs 1 and 2, and the top's route did not close
+  (run record *Release 1.4*). A placement region therefore
   holds each group east of its merge SRAM, under its partition's ``mark_*``
   and ``skew_*`` pins, with room for the group at 55% density (group 1 above
   the history SRAMs). A group is its registers and the logic that feeds them

@@ -52,7 +52,7 @@ module rrc_skew_group #(
   output logic        miss_event,
   output logic        move_event,
   output logic        lag,
-  output logic [71:0] committed
+  output logic [14:0] store_chunk       // this group's part of the history word written
 );
 
   typedef enum logic [1:0] {
@@ -72,8 +72,6 @@ module rrc_skew_group #(
     REBASE_THIRD
   } rebase_t;
 
-  localparam int SPLIT = 64 - 8 * GROUP;   // first bit of this group taken from the next seed word
-
   mode_t       mode_q;
   mode_t       mode_d;
   logic        moved_q;                    // window edge already advanced in HOLD
@@ -87,8 +85,6 @@ module rrc_skew_group #(
   logic [8:0]  ref_error_q;                // reference mark or P against the window's low edge
   logic [15:0] base_q;                     // G of the codeword being measured
   logic [15:0] window_low_q;               // P + W - MARK_WINDOW
-  logic [SPLIT-1:0] prior_low_q;
-  logic [71-SPLIT:0] prior_high_q;
   logic [71:0] prior_q;                    // O(j-1), lane i at [9i+8:9i]
   logic [71:0] value;                      // O(j) as far as it is known
   logic        skew_valid_q;
@@ -116,8 +112,7 @@ module rrc_skew_group #(
   logic        counted_q;                  // first HOLD cycle of a measured codeword
   logic        host_apply;
   logic        move_pending;
-  logic        low_seed;                   // seed word of this group's low part
-  logic        high_seed;
+  logic        last_seed;                  // the seed's last word
 
   // WINDOW CHECKS
   logic [15:0] mark_offset;
@@ -255,7 +250,7 @@ module rrc_skew_group #(
   assign host_apply   = host_pending_q && (commit || (quiet && ((mode_q == IDLE) || acquiring)));
   assign move_point   = commit || (quiet && !holding);
   assign move_apply   = move_held_q && move_point && !host_apply;
-  assign seed_apply   = high_seed;
+  assign seed_apply   = last_seed;
   assign change_apply = host_apply || move_apply;
   assign move_pending = move_wait_q && move_wanted;
   assign deciding     = move_pending && !move_held_q && !seeding && !rebasing;
@@ -805,56 +800,72 @@ module rrc_skew_group #(
   end
 
   // FILTER STATE
-  logic low_enable;
-  logic high_enable;
-  logic low_clk;
-  logic high_clk;
+  // The history keeps a slot as five 64-bit words. Each word holds fifteen
+  // bits of every group's 72, group g at [15g+14:15g], so that only those
+  // fifteen bits of a word cross the die from each group or to it. Chunk k of
+  // the offsets is bits [15k+14:15k], and the last chunk has 12 bits.
+  logic [4:0] chunk_seed;
+  logic [4:0] chunk_enable;
+  logic [4:0] chunk_clk;
 
-  assign low_seed    = seed_load && (seed_word == 3'(GROUP));
-  assign high_seed   = seed_load && (seed_word == 3'(GROUP + 1));
-  assign low_enable  = commit || rebase_third || low_seed;
-  assign high_enable = commit || rebase_third || high_seed;
+  assign last_seed = seed_load && (seed_word == 3'd4);
 
-  rrc_clock_gate u_low_gate (
-    .clk         (clk),
-    .enable      (low_enable),
-    .test_enable (scan_en),
-    .gated_clk   (low_clk)
-  );
+  for (genvar k = 0; k < 5; k++) begin : g_chunk
+    localparam int WIDTH = (k == 4) ? 12 : 15;
+    logic [WIDTH-1:0] chunk_q;
 
-  rrc_clock_gate u_high_gate (
-    .clk         (clk),
-    .enable      (high_enable),
-    .test_enable (scan_en),
-    .gated_clk   (high_clk)
-  );
+    assign chunk_seed[k]   = seed_load && (seed_word == 3'(k));
+    assign chunk_enable[k] = commit || rebase_third || chunk_seed[k];
 
-  // Seed words are 64 bits of the 288-bit offset vector, so each group spans two of them.
-  always_ff @(posedge low_clk or negedge rst_n) begin
+    rrc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (chunk_enable[k]),
+      .test_enable (scan_en),
+      .gated_clk   (chunk_clk[k])
+    );
+
+    always_ff @(posedge chunk_clk[k] or negedge rst_n) begin
+      if (!rst_n) begin
+        chunk_q <= '0;
+      end else if (seed_load) begin
+        chunk_q <= seed_data[15*GROUP +: WIDTH];
+      end else if (rebase_third) begin
+        chunk_q <= rebased[15*k +: WIDTH];
+      end else begin
+        chunk_q <= skew_offset_q[15*k +: WIDTH];
+      end
+    end
+
+    assign prior_q[15*k +: WIDTH] = chunk_q;
+  end
+
+  // HISTORY STORE
+  // The history writes word 0 in the cycle of cw_started and words 1 to 4 in
+  // the four cycles after it, and a new cw_started starts again from word 0.
+  // The group counts those words itself and sends its chunk of each.
+  logic [2:0] store_word_q;                // word written in this cycle, 0 outside a store
+
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      prior_low_q <= '0;
-    end else if (seed_load) begin
-      prior_low_q <= seed_data[63:8*GROUP];
-    end else if (rebase_third) begin
-      prior_low_q <= rebased[SPLIT-1:0];
+      store_word_q <= 3'd0;
+    end else if (cw_started) begin
+      store_word_q <= 3'd1;
+    end else if ((store_word_q == 3'd0) || (store_word_q == 3'd4)) begin
+      store_word_q <= 3'd0;
     end else begin
-      prior_low_q <= skew_offset_q[SPLIT-1:0];
+      store_word_q <= store_word_q + 3'd1;
     end
   end
 
-  always_ff @(posedge high_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      prior_high_q <= '0;
-    end else if (seed_load) begin
-      prior_high_q <= seed_data[8*GROUP+7:0];
-    end else if (rebase_third) begin
-      prior_high_q <= rebased[71:SPLIT];
-    end else begin
-      prior_high_q <= skew_offset_q[71:SPLIT];
-    end
+  always_comb begin
+    case (cw_started ? 3'd0 : store_word_q)
+      3'd0:    store_chunk = prior_q[14:0];
+      3'd1:    store_chunk = prior_q[29:15];
+      3'd2:    store_chunk = prior_q[44:30];
+      3'd3:    store_chunk = prior_q[59:45];
+      default: store_chunk = {3'd0, prior_q[71:60]};
+    endcase
   end
-
-  assign prior_q = {prior_high_q, prior_low_q};
 
   // TRANSFER REGISTERS
   // A count loads O(j) here without a transfer, for the move decision to read,
@@ -903,7 +914,6 @@ module rrc_skew_group #(
   assign meas_done   = meas_done_q;
   assign miss_event  = miss_q;
   assign move_event  = move_q;
-  assign committed   = prior_q;
   assign lane_apply  = rebase_third;
   assign lane_next   = target_q;
 

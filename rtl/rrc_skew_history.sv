@@ -6,7 +6,7 @@ module rrc_skew_history (
   input  logic [3:0]   ds_shift,
 
   // OFFSETS IN USE
-  input  logic [287:0] committed,      // track t at [9t+8:9t]
+  input  logic [59:0]  store_chunks,   // group g's part of the word written at [15g+14:15g]
   input  logic         cw_started,
   input  logic [15:0]  cw_index,
   output logic         commit_hold,    // no commit at the end of this cycle
@@ -186,14 +186,16 @@ module rrc_skew_history (
     end
   end
 
+  // Word k of a bank holds bits [15k+14:15k] of every group's offsets (track
+  // t at [9t+8:9t] of its group's 72), group g at [15g+14:15g]. The last word
+  // has 12 bits of each group and the group's reference lane above them.
   always_comb begin
-    case (sram_word)
-      3'd0:    sram_wdata = committed[63:0];
-      3'd1:    sram_wdata = committed[127:64];
-      3'd2:    sram_wdata = committed[191:128];
-      3'd3:    sram_wdata = committed[255:192];
-      default: sram_wdata = {20'd0, ref_lanes, committed[287:256]};
-    endcase
+    sram_wdata = {4'd0, store_chunks};
+    if (sram_word == 3'd4) begin
+      for (int g = 0; g < 4; g++) begin
+        sram_wdata[15*g + 12 +: 3] = ref_lanes[3*g +: 3];
+      end
+    end
   end
 
   rrc_sram_1p_256x32 u_sram_low (

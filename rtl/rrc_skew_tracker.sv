@@ -61,7 +61,7 @@ module rrc_skew_tracker (
   logic         restart;
   logic         halt;
   logic [3:0]   lag;
-  logic [287:0] committed;
+  logic [59:0]  store_chunks;
   logic         seed_load;
   logic [2:0]   seed_word;
   logic [63:0]  seed_data;
@@ -111,7 +111,7 @@ module rrc_skew_tracker (
       .miss_event     (miss_event[g]),
       .move_event     (move_event[g]),
       .lag            (lag[g]),
-      .committed      (committed[72*g +: 72])
+      .store_chunk    (store_chunks[15*g +: 15])
     );
   end
 
@@ -134,7 +134,7 @@ module rrc_skew_tracker (
     .rst_n       (rst_n),
     .scan_en     (scan_en),
     .ds_shift    (ds_shift),
-    .committed   (committed),
+    .store_chunks (store_chunks),
     .cw_started  (cw_started),
     .cw_index    (cw_index),
     .commit_hold (commit_hold),
