@@ -346,6 +346,33 @@ for the top.
      - 46
      - not recorded
      - *Release 1.3*
+   * - top of commit deade85 (release 1.3's top RTL) on the 242-row partition
+     - route, stopped
+     - -0.824 (global route, repaired)
+     - -2.38
+     - +0.019 (global route, repaired)
+     - 0
+     - 76
+     - not recorded
+     - *Release 1.4*
+   * - release 1.4 partition (commit bc3fa1d), clean checkout
+     - finish
+     - +1.011
+     - 0
+     - +0.108
+     - 0
+     - 0
+     - 869,873
+     - *Release 1.4*
+   * - release 1.4 top (commit bc3fa1d), clean checkout
+     - finish
+     - +0.325
+     - 0
+     - +0.097
+     - 0
+     - 0
+     - 7,501,770
+     - *Release 1.4*
 
 Top runs 1 to 6 give slack after the clock trees, since they stop at global
 route. Sign-off figures are in *Partition from placement to GDS* and
