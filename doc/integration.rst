@@ -415,23 +415,25 @@ Open:
   the register file's filter setting to tracker group 0, and hold +0.030 ns
   on ``retry_data`` at the fast corner.
 
-Releases 1.2 and 1.3
---------------------
+Releases 1.2 to 1.4
+-------------------
 
 Release 1.2 added the automatic move of a group's reference lane as an ECO
-of release 1.1's top, and release 1.3 repairs three of its defects and lays
-both levels out anew; neither is signed off (README, *Status*; run records
-*Release 1.2* and *Release 1.3*). For the chip they change the register map:
+of release 1.1's top, release 1.3 repairs three of its defects and lays both
+levels out anew, and release 1.4 closes their layout; none is signed off
+(README, *Status*; run records *Release 1.2*, *Release 1.3* and *Release
+1.4*). For the chip they change the register map:
 ``REF`` gains a per-group update bit, ``REF_MOVE`` (0x044) and
 ``MOVE_COUNT`` (0x048) are new, and ``STATUS`` gains ``ref_moved`` in bits 4
 to 7 (*Interface of reedbuck-rrc*, *Registers* and *Release 1.1*). A driver
 of release 1.1 that writes ``REF`` without the update bits changes no lane.
 A ``WINDOW`` write applies at once, also to a window that is open. Release
-1.3 also changes the outlines: its partition is 1644.00 x 941.22 um and its
-top 6651.84 x 1349.46 um, over the strip's height, and the top does not
-route clean, so it has no hand-off views. Every view and figure in this note
-is release 1.1's; a chip that needs the automatic move waits for a release
-that is signed off.
+1.4's partition has release 1.1's outline, 1644.00 x 929.88 um, and its top
+is 6651.84 x 1338.12 um, 30.24 um taller than release 1.1's and over the
+strip's height; its release run wrote the hand-off views, and its top ends
+SIGNOFF OPEN on that area (and on the partition's mutant bar). Release 1.3's
+top did not route. Every view and figure in this note is release 1.1's; a
+chip that needs the automatic move waits for a release that is signed off.
 
 Runs
 ----

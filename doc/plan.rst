@@ -711,13 +711,12 @@ report, a review or a failing test, stated in its commit and in a run record.
 
 The outlines are those of the frozen RTL's layout runs (run record *Sign-off
 of the frozen RTL*), as ``flow/floorplan.tcl`` derives them. The flow derives
-them again from each synthesis, and release 1.3's RTL no longer fits them:
-the partition is 1644.00 x 941.22 um with the deskew's early placement of
-the next codeword's starts, and the top 6651.84 x 1349.46 um, since release
-1.2's reference move makes the top's own logic a third larger. At the
-outlines below, the partition would place at 55.5% and the top at 53.9%,
-where its global route fails between merge SRAM 2 and partition 2 (run
-record *Release 1.3*). A level's core
+them again from each synthesis. Release 1.4's partition has its outline
+below again (run record *Release 1.4*); its top is 6651.84 x 1338.12 um,
+since release 1.2's reference move makes the top's own logic a third
+larger. At the top's outline below it would place at 53.9%, where its global
+route fails between merge SRAM 2 and partition 2 (run record *Release
+1.3*). A level's core
 holds its standard cells, every flop counted at the size of its scan twin
 with the scan-enable tree added, and its SRAMs, at the level's utilization.
 The partition keeps the strip's width of 1644.00 um and its height is rounded
