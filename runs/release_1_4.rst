@@ -129,8 +129,10 @@ itself, as the history does (word 0 in the cycle of ``cw_started``, words 1
 to 4 after it), and sends the 15 bits of the word written; it loads each
 chunk from its 15 bits of the seed word of the same number. The store takes
 the same five cycles, and a seed is applied at its last word by every group,
-as group 3 already did, so the rebase that ends a seed still ends after the
-last seed word. The nets on Metal5 and TopMetal1 over merge SRAMs 1 and 2
+as group 3 already did. Their seed rebases end up to three cycles later,
+in the cycle of group 3's: two where the rebase takes its third step, which
+already waited for the end of the seed, and one to three where a seed
+already against the lane in force ends it at the second. The nets on Metal5 and TopMetal1 over merge SRAMs 1 and 2
 fell from 289 and 277 to 198 and 168, and none of them comes from the
 offset registers. (The message of commit e4f5059 gives 274 and 275, and 64
 to 86 from the offset registers: those were counted on the scratch layout
