@@ -283,20 +283,18 @@ module rrc_deskew (
   logic        place_early;
   logic [1:0]  place_keep;
   logic [7:0]  early_placed;     // lanes placed early since the codeword start
-  logic        sweep_stay;       // the lane waits for its last words to land
-  logic        sweep_back;       // the lane before the sweep waits, so it is seen again
+  logic [7:0]  sweep_want;       // lanes the sweep still has to visit
+  logic [2:0]  sweep_next;
 
   assign start_sum = {7'd0, pend_base[2:0]} + 10'd1 + {pend_offset[sweep][8], pend_offset[sweep]};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sweep <= '0;
-      sweep_back <= 1'b0;
       abs_valid <= 1'b0;
       abs_early <= 1'b0;
     end else begin
-      sweep <= sweep_back ? sweep - 3'd1 : sweep + 3'd1;
-      sweep_back <= sweep_stay & ~sweep_back;
+      sweep <= sweep_next;
       abs_valid <= (need_abs[sweep] | place_early) & ~skew_valid & ~clear;
       abs_early <= place_early;
     end
@@ -341,6 +339,7 @@ module rrc_deskew (
   logic [1:0] head_last     [8];  // window word of the fifth step after a pending start
   logic       start_held    [8];
   logic       keep_first    [8];  // the base word holds a fresh pending start to keep
+  logic       hold_free     [8];  // the codeword ends within the window, so a hold costs no fetch
   logic [7:0] release_first;      // a start in the base word that the window will not keep
 
   always_comb begin
@@ -350,6 +349,7 @@ module rrc_deskew (
       slot0_done[i] = (fill_count[i] != 2'd0) | (alloc_count[i] == 2'd0);
       head_last[i] = 2'((pend_pos[i][4:0] + 5'd5) >> 3);
       keep_first[i] = pend_fresh & pend_first[i] & ~release_first[i];
+      hold_free[i] = tail & (read_pos[i][3] ? (cw_left <= 5'd9) : (cw_left <= 5'd16));
       // A window that holds the start's words where the steps left keep them
       // may have licensed the codeword start, so it is not placed again.
       start_held[i] = pend_window[i] & (head_last[i] < alloc_count[i]) & (~pend_first[i] | keep_first[i] | (read_pos[i] <= 6'd2));
@@ -362,7 +362,7 @@ module rrc_deskew (
       if (step) begin
         pos_advance[i] = (cw_step ? pend_pos[i][5:0] : read_pos[i]) + 6'd1;
         known_advance[i] = cw_step ? (pend_window[i] & window_live[i] & ~window_lost[i]) : read_known[i];
-        hold[i] = ~cw_step & keep_first[i] & (pos_advance[i] < 6'd16);
+        hold[i] = ~cw_step & keep_first[i] & hold_free[i] & (pos_advance[i] < 6'd16);
         shift[i] = known_advance[i] & (pos_advance[i] >= 6'd8) & ~hold[i] & slot0_done[i] & ~early_apply[i];
       end else if (pending_mode) begin
         // The lanes take a base change one cycle after the transfer, so the
@@ -373,10 +373,12 @@ module rrc_deskew (
         shift[i] = ~need_abs[i] & ~skew_late & ~pend_first[i] & slot0_done[i];
       end else begin
         // A fresh pending start in the base word keeps that word while the
-        // current position still fits in the window behind it.
+        // current position still fits in the window behind it. The hold waits
+        // for the codeword's end to lie within the window, since before that it
+        // would stop the fetches that the steps need.
         pos_advance[i] = read_pos[i];
         known_advance[i] = read_known[i];
-        hold[i] = keep_first[i] & (pos_advance[i] < 6'd16);
+        hold[i] = keep_first[i] & hold_free[i] & (pos_advance[i] < 6'd16);
         shift[i] = known_advance[i] & (pos_advance[i] >= 6'd8) & ~hold[i] & slot0_done[i] & ~early_apply[i];
       end
 
@@ -391,7 +393,20 @@ module rrc_deskew (
       rebase[i] = early_apply[i] | (abs_valid & ~abs_early & (abs_lane == 3'(i)) & pending_mode & ~step & ~clear);
       shift_drop[i] = shift[i] & (alloc_count[i] != 2'd0);
       shift_early[i] = step & ~rd_cw_start & ~rd_flush & read_known[i] & (read_pos[i] >= 6'd7) & slot0_done[i] & (alloc_count[i] != 2'd0);
-      shift_early[i] = shift_early[i] & ~(keep_first[i] & (read_pos[i] < 6'd15));
+      shift_early[i] = shift_early[i] & ~(keep_first[i] & hold_free[i] & (read_pos[i] < 6'd15));
+    end
+  end
+
+  // SWEEP ORDER
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      sweep_want[i] = pending_mode ? need_abs[i] : ~early_placed[i] & ~pend_window[i];
+    end
+    sweep_next = sweep + 3'd1;
+    for (int j = 7; j >= 1; j--) begin
+      if (sweep_want[3'(j) + sweep]) begin
+        sweep_next = 3'(j) + sweep;
+      end
     end
   end
 
@@ -400,8 +415,10 @@ module rrc_deskew (
   // reach the pending start from the codeword's last words when the start lies
   // from one word before the last word to one word after it. Otherwise the base
   // word no longer holds the start for it, and it is placed once its last
-  // words have all landed, which takes at most three words after this cycle's
-  // shift. The sweep comes back to such a lane every other cycle until they have.
+  // words have all landed and been written with the margin beyond them, which
+  // takes at most three words after this cycle's shift. Outside the boundary
+  // wait the sweep visits only lanes whose start lies outside the window and
+  // that are not yet placed.
   logic [3:0] pend_near [8];     // start within eight words, and its word
   logic [3:0] near;
   logic [5:0] tail_end;          // first sample after the codeword, from the base
@@ -409,6 +426,8 @@ module rrc_deskew (
   logic [2:0] tail_kept;
   logic       tail_check;
   logic       reachable;
+  logic [8:0] tail_reach;        // from the base to the codeword's last sample and the margin beyond it
+  logic       tail_written;
 
   always_comb begin
     for (int i = 0; i < 8; i++) begin
@@ -418,12 +437,13 @@ module rrc_deskew (
     tail_end = {1'b0, read_pos[sweep][4:0]} + {1'b0, cw_left};
     tail_words = 3'(({1'b0, tail_end} + 7'd7) >> 3);
     tail_kept = tail_words - {2'd0, shift[sweep]};
-    tail_check = tail & pend_fresh & ~skew_late & ~skew_valid & read_known[sweep];
+    tail_reach = {3'd0, tail_end} + {1'b0, avail_margin} - 9'd1;
+    tail_written = ~written[sweep][7] & ({1'b0, written[sweep][6:0]} > {2'd0, tail_reach[8:3]});
+    tail_check = tail & pend_fresh & ~skew_late & ~skew_valid & read_known[sweep] & ~early_placed[sweep];
     reachable = near[3] & ({1'b0, near[2:0]} + 4'd2 >= {1'b0, tail_words} + {3'd0, tail_end[2:0] == 3'd0})
                 & (near[2:0] <= tail_words);
-    place_early = tail_check & ~reachable & ~tail_kept[2] & ({1'b0, fill_count[sweep]} >= tail_words);
+    place_early = tail_check & ~reachable & ~tail_kept[2] & ({1'b0, fill_count[sweep]} >= tail_words) & tail_written;
     place_keep = place_early ? tail_kept[1:0] : 2'd0;
-    sweep_stay = tail_check & ~reachable & ~tail_kept[2] & ~place_early;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -481,7 +501,7 @@ module rrc_deskew (
       // the lane of the pending A pick is served through that pick
       request[i] = open & ~(issue_a_valid & (issue_a_lane == 3'(i)));
       waiting[i] = near_end & pend_fresh & pend_window[i] & (head_last[i] >= alloc_count[i]) & (alloc_count[i] >= pend_pos[i][4:3]);
-      urgent[i] = request[i] & (waiting_q[i] | (near_end & release_first[i] & ~early_placed[i]) | (alloc_count[i] < 2'd2));
+      urgent[i] = request[i] & (waiting_q[i] | (tail & release_first[i] & ~early_placed[i]) | (alloc_count[i] < 2'd2));
     end
   end
 
@@ -500,6 +520,8 @@ module rrc_deskew (
   logic [7:0] rotated;
   logic [2:0] first;
   logic [2:0] first_urgent;
+  logic [7:0] urgent_a;           // urgent lanes that port B does not take in this cycle
+  logic [2:0] first_urgent_a;
   logic [2:0] last;
   logic       steal;
   logic       grant_b_valid;
@@ -538,7 +560,17 @@ module rrc_deskew (
       grant_b_lane = pointer + first;
     end
     grant_b_valid = steal | (rotated != 8'd0);
-    grant_a_lane = pointer + last;
+
+    // While writes block port A, port B serves only the A picks it takes
+    // over, so port A also picks urgent lanes first.
+    urgent_a = urgent & ~(8'd1 << grant_b_lane);
+    first_urgent_a = 3'd0;
+    for (int j = 7; j >= 0; j--) begin
+      if (urgent_a[j]) begin
+        first_urgent_a = 3'(j);
+      end
+    end
+    grant_a_lane = (urgent_a != 8'd0) ? first_urgent_a : pointer + last;
     grant_a_valid = (rotated != 8'd0) & ~(grant_b_valid & (grant_a_lane == grant_b_lane)) & ((waiting_q == 8'd0) | urgent[grant_a_lane]);
     // slot and word of each pick: the next one after the lane's allocated slots
     pick_a_slot = slot_add(head_slot[grant_a_lane], alloc_count[grant_a_lane]);
@@ -892,11 +924,13 @@ module rrc_deskew (
   // it over in this cycle, so it counts only where the steps cannot reach it
   // sooner than that.
   logic [8:0] reach;
+  logic [2:0] look;              // steps after the next one that are still in the codeword, up to five
   logic       ready_next;
   logic       cw_ready_next;
   logic [5:0] hold_limit;        // last position from which the codeword's steps keep the base word
 
   assign reach = {1'b0, avail_margin} + 9'd5;
+  assign look = (tail & (cw_left < 5'd6)) ? cw_left[2:0] - 3'd1 : 3'd5;
   assign hold_limit = (tail & (cw_left < 5'd6)) ? 6'd15 - {3'd0, cw_left[2:0]} : 6'd10;
 
   always_comb begin
@@ -915,7 +949,7 @@ module rrc_deskew (
 
       ahead = {written[i][7], written[i]} - {3'd0, reach[8:3]};
       usable = window_live[i] & ~window_lost[i];
-      read_last = 2'((read_pos[i][4:0] + 5'd5) >> 3);
+      read_last = 2'((read_pos[i][4:0] + {2'd0, look}) >> 3);
 
       issuing = (issue_a_valid & (issue_a_lane == 3'(i))) | (issue_b_valid & (issue_b_lane == 3'(i)));
       moved = steal & (issue_a_lane == 3'(i));
@@ -927,7 +961,14 @@ module rrc_deskew (
       // those left, must not move the base past a pending start in slot 0.
       kept = pending_mode | ~read_known[i] | ~pend_first[i] | (read_pos[i] <= 6'd2) | (keep_first[i] & (read_pos[i] <= hold_limit));
 
-      if (~(read_known[i] & usable & (read_pos[i] <= 6'd18) & (read_last < alloc_count[i]) & ~read_late & is_written(read_pos[i][4:0], reach[2:0], ahead))) begin
+      // A lane placed early reads the codeword's last steps from its kept
+      // words, which had landed, and been written with the margin, when it was placed.
+      if (early_placed[i]) begin
+        if (~(read_known[i] & (read_pos[i] <= 6'd18) & (read_last < alloc_count[i]))) begin
+          ready_next = 1'b0;
+        end
+      end else if (~(read_known[i] & usable & (read_pos[i] <= 6'd18) & (read_last < alloc_count[i]) & ~read_late
+                     & is_written(read_pos[i][4:0], reach[2:0], ahead))) begin
         ready_next = 1'b0;
       end
       if (~(pend_window[i] & usable & kept & (pend_pos[i][4:0] <= 5'd18) & (head_last[i] < alloc_count[i]) & ~pend_late & is_written(pend_pos[i][4:0], reach[2:0], ahead))) begin
