@@ -492,15 +492,24 @@ Back-pressure and throughput
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Whenever the next words are buffered and ``det_ready`` is high, one word leaves
-per core cycle. With ``det_ready`` low, the block stops its read within a few
-cycles and loses or repeats no word. When ``det_ready`` returns after a stall,
-up to four cycles without a word can follow, while steps that entered the read
-pipeline empty leave it. A codeword start can also leave up to three cycles
-without a word, where a track's start moved by more than about eight samples
-against the end of its previous codeword, that codeword's last word on the
-track holds one to three of its samples, and the new start lies at sample 3
-to 7 of its word. The tracker keeps one measured codeword ahead of the
-read, so the read may lag the marks by up to one codeword. When a group's
+per core cycle. The next words count as buffered when every sample of the next
+word, of the five steps after it and of ``AVAIL_MARGIN`` samples beyond them
+reached the rx pins at least 56 core cycles before, and the codewords of those
+steps were measured at least as long before. With ``det_ready`` low, the block
+stops its read within a few cycles and loses or repeats no word. When
+``det_ready`` returns after a stall, up to four cycles without a word can
+follow, while steps that entered the read pipeline empty leave it.
+
+Inside a codeword no other cycle passes without a word. Between the last word
+of a codeword and the first word of the next one, a codeword start can leave
+cycles without a word where a track's start moved, that is, where it is not
+the sample that follows the last sample of the previous codeword on that
+track. With every track's start within eight samples of that sample, a start
+leaves at most three such cycles, and otherwise at most 28. The larger bound
+covers every track of a group starting outside its read window, whose first
+words are then fetched at the start.
+
+The tracker keeps one measured codeword ahead of the read, so the read may lag the marks by up to one codeword. When a group's
 write index passes the low edge of the mark window of codeword *j* + 2
 (*P* + *W*\ :sub:`g` - ``MARK_WINDOW``) before codeword *j* has started, the
 read ends as for a fault (lag fault, see Faults). A lag within one codeword
@@ -822,7 +831,8 @@ and sampled by registers of the top, on ``core_clk``.
    * - ``avail_ready``
      - out
      - 1
-     - the next six steps can be taken at the current positions
+     - the next six steps, or those left in the codeword if fewer, can be
+       taken at the current positions
    * - ``avail_cw_ready``
      - out
      - 1
@@ -854,8 +864,12 @@ and sampled by registers of the top, on ``core_clk``.
 Every input is registered at the partition's edge, and every output comes
 from a register.
 
-``avail_ready`` and ``avail_cw_ready`` also require the samples of those steps
-and ``AVAIL_MARGIN`` samples beyond them to be written. ``avail_cw_ready``
+``avail_ready`` and ``avail_cw_ready`` also require the samples of the next six
+steps and ``AVAIL_MARGIN`` samples beyond them to be written. A track whose
+window moves to its next start in the last steps of a codeword keeps the
+codeword's last words, and its part of ``avail_ready`` then takes the check
+made when it moved, which covered the codeword's last sample and
+``AVAIL_MARGIN`` samples beyond it. ``avail_cw_ready``
 falls within two cycles of a ``skew_valid`` and is valid again from the third
 cycle after it.
 
