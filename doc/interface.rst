@@ -504,7 +504,7 @@ Inside a codeword no other cycle passes without a word. Between the last word
 of a codeword and the first word of the next one, a codeword start can leave
 cycles without a word where a track's start moved, that is, where it is not
 the sample that follows the last sample of the previous codeword on that
-track. With every track's start within eight samples of that sample, a start
+track. With every track's start within seven samples of that sample, a start
 leaves at most three such cycles, and otherwise at most 28. The larger bound
 covers every track of a group starting outside its read window, whose first
 words are then fetched at the start.

@@ -403,6 +403,38 @@ codeword's result until the current codeword has started, so the read side may
 lag the write side by up to one codeword. The deskew buffer holds 512 samples
 per track, one codeword at the largest *S*.
 
+Deskew fetch rate and codeword starts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each partition fetches its lanes' words from one two-port SRAM pair. Port B
+reads a word in every cycle, and port A reads only in cycles without a write.
+With rx at 100 MHz and a vector on every edge, writes take 100/115.2 = 87% of
+the cycles, so the partition fetches about 1.13 words per cycle, while a read
+at one step per cycle uses one word per lane every eight steps, 1.0 words per
+cycle for eight lanes. The fetch arbiter therefore serves lanes with less than
+two words first, on both ports, since a write-blocked port A pick moves to
+port B in the next cycle.
+
+A track whose start did not move reads on into the next codeword in its
+window. Where the start moved, the window needs the codeword's last words and
+the start's first words, and holds three. A start within one word of the word
+after the codeword's last word is reached by sliding, and its second word can
+be fetched only once the codeword's second-to-last word leaves the window.
+With *k* samples of the codeword in its last word, that fetch lands 4 or 5
+cycles after the pick, so the start waits up to 4 - *k* cycles, at most three
+for *k* = 1. Every start within seven samples of the sample after the
+codeword's end is of this kind.
+
+A start further away is placed in the codeword's last 24 steps, once the last
+words have landed: the window keeps them in its first slots and fetches the
+start's words behind them. Where that cannot happen in time, the start is
+placed at the boundary. The worst case is every lane of a group placed there:
+the placements take one lane per cycle from the first cycle after the last
+step, the sixteen words are picked at one per cycle at least from the second,
+and the last lands 4 or 5 cycles after its pick, by cycle 23. The readiness
+output is registered (cycle 24) and the read control starts the codeword in
+the next cycle, 25 cycles after the last step. The interface note allows 28.
+
 Clock insertion
 ~~~~~~~~~~~~~~~
 
