@@ -105,15 +105,15 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=rate_overrun,dropped",
+      "+test=rate_overrun,dropped,tail_moves",
       "+test=stall_overrun,lead_sweep",
       "+test=resets,row_restart,host_acquire,live_change",
-      "+test=reset_sweep,long_reset",
+      "+test=reset_sweep,long_reset,start_move",
       "+test=marks,ref_death,limit_one",
       "+test=offsets,steps,lead_command",
       "+test=reread,host_sweep,cw_pause",
-      "+test=backpressure,stale_ref",
-      "+test=registers,ref_resync,change_counts",
+      "+test=backpressure,stale_ref,start_spread",
+      "+test=registers,ref_resync,change_counts,kept_offsets",
       "+test=coefficients,spread",
       "+test=merge,moves_together,window_clamp"
     ]

@@ -156,6 +156,7 @@ module rrc_harness
       if (valid && core_live) begin
         if (rx_reset_level[g] && core_rst_n) begin
           model.push_vector(g, data);
+          note_arrival(g);
           if ($realtime - release_time[g] < 400.0) dropped_possible[g] = 1;
         end else if (rx_reset_level[g]) begin
           dropped_possible[g] = 1;
@@ -706,62 +707,212 @@ module rrc_harness
   end
 
   // READ PACE
-  // While every group's read lies behind its write index by pace_floor
-  // samples plus AVAIL_MARGIN and MARK_WINDOW, a cycle of det_ready high must
-  // move a word. Up to four cycles are free in the first 16 after det_ready
-  // returns. A codeword start may cost up to three more, counted from the
-  // last word of the codeword before it to word 23 of its own, since a
-  // moved start can hold a track's window for its first three words.
-  int     pace_floor = 56;
+  // A cycle of det_ready high without a word is counted where every sample
+  // of the next word, of the five steps after it and of AVAIL_MARGIN beyond
+  // them has been at the rx pins for pace_age core cycles, and the
+  // measurement of each codeword they touch has been complete for as long.
+  // The samples must also lie pace_trail vectors behind the write index:
+  // the last vectors before a stream stops can stay in the receive path, as
+  // the end-of-run check allows, and a flowing stream moves them on in fewer
+  // cycles than pace_age. Up to four cycles are free in the first 16 after
+  // det_ready returns.
+  // Counted cycles before the first pace_start_words words of a codeword are
+  // charged to its start, which may take pace_allowance of them. Any other
+  // counted cycle fails.
+  int     pace_age = 56;
+  int     pace_trail = 24;
+  int     pace_allowance = 3;
+  int     pace_start_words = 24;
   int     pace_log = 0;
   int     pace_faults = 0;
-  int     pace_gap = 0;
-  int     pace_refill = 0;
   int     pace_since = 0;
-  int     pace_start = 0;      // cycles charged to the start of pace_index
-  int     pace_longest = 0;
-  int     pace_word = 0;       // word of pace_index last sent
+  int     pace_refill = 0;
+  int     pace_idle = 0;           // cycles of det_ready high since the last word
+  int     pace_counted = 0;        // of those, counted
+  int     pace_word = -1;          // next word and codeword in those cycles
+  int     pace_restarts = 0;       // restarts of the model before the word left
+  bit     pace_pending = 0;
   logic [15:0] pace_index = '0;
+  int     pace_charge = 0;         // counted cycles charged to the start of pace_charged
+  logic [15:0] pace_charged = '0;
+  int     pace_longest = 0;
+  int     pace_inside_longest = 0;
+  int     pace_start_longest = 0;
+  int     pace_inside_run = 0;
+  int     pace_start_run = 0;
+  int     pace_inside_test = 0;
+  int     pace_start_test = 0;
+  string  pace_inside_where = "";
+  string  pace_start_where = "";
 
-  always @(posedge core_clk) begin
-    int lead;
+  longint   vector_cycle [GROUPS][$];  // core cycle at which each write index arrived
+  rrc_epoch vector_epoch [GROUPS];
+
+  function automatic void note_arrival(int group);
+    if (vector_epoch[group] != model.epochs[group]) begin
+      vector_epoch[group] = model.epochs[group];
+      vector_cycle[group].delete();
+    end
+    vector_cycle[group].push_back(core_cycle);
+  endfunction
+
+  function automatic longint arrival_of(int group, int index);
+    if (vector_epoch[group] != model.epochs[group] || index < 0) return -1;
+    if (index + pace_trail >= vector_cycle[group].size()) return -1;
+    return vector_cycle[group][index];
+  endfunction
+
+  // Core cycle from which a reader's next six steps and the margin beyond
+  // them were at the pins and measured, or -1 while they are not.
+  function automatic longint reader_ready_since(rrc_reader reader, int margin);
+    int codeword;
     int word;
-    if (core_live && core_rst_n) begin
+    int j;
+    int s;
+    longint since;
+    longint at;
+    if (reader.epoch != model.epochs[reader.group]) return -1;
+    reader.measure_ahead(reader.epoch.size());
+    if (!reader.started()) return -1;
+    codeword = reader.codeword;
+    word = reader.word;
+    if (word == reader.length) begin
+      codeword++;
+      word = 0;
+    end
+    since = 0;
+    for (int k = 0; k < 6; k++) begin
+      j = codeword;
+      s = word + k;
+      if (s >= reader.length) begin
+        j++;
+        s -= reader.length;
+      end
+      if (reader.base.size() <= j) return -1;
+      at = arrival_of(reader.group, reader.completed[j] - 1);
+      if (at < 0) return -1;
+      if (at > since) since = at;
+      for (int i = 0; i < LANES; i++) begin
+        at = arrival_of(reader.group, reader.base[j] + reader.offset(j, i) + 1 + s + margin);
+        if (at < 0) return -1;
+        if (at > since) since = at;
+      end
+    end
+    return since;
+  endfunction
+
+  // Every open outcome must have the next words buffered for the cycle to
+  // count. A read that an rx reset ended, or whose codeword length was
+  // written while it ran, has no next word.
+  function automatic bit pace_counts();
+    longint since;
+    if (model.read == null || model.read_ended || model.read.length != model.cfg.codeword_length()) return 0;
+    for (int g = 0; g < GROUPS; g++) begin
+      if (model.read.candidates[g].size() == 0) return 0;
+      foreach (model.read.candidates[g][k]) begin
+        since = reader_ready_since(model.read.candidates[g][k], model.cfg.avail_margin);
+        if (since < 0 || core_cycle - since < pace_age) return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  task automatic pace_fault(string message);
+    pace_faults++;
+    if (pace_faults <= 8) fail(message);
+    else errors++;
+  endtask
+
+  // The pause before a word that leaves now.
+  task automatic pace_judge();
+    string where;
+    where = $sformatf("word %0d of codeword 0x%04h", pace_word, pace_index);
+    if (pace_idle > 0 && pace_log > 0) begin
+      $display("%0.1f ns: %0d cycles without a word, %0d counted, before %s, %0d after det_ready rose",
+               $realtime, pace_idle, pace_counted, (pace_word < 0) ? "the next word" : where, pace_since);
+    end
+    if (pace_counted > pace_longest) pace_longest = pace_counted;
+    if (pace_counted > 0 && pace_word < pace_start_words) begin
+      if (pace_index != pace_charged) pace_charge = 0;
+      pace_charged = pace_index;
+      pace_charge += pace_counted;
+      if (pace_charge > pace_start_run) begin
+        pace_start_run = pace_charge;
+        pace_start_where = where;
+      end
+      if (pace_charge > pace_start_longest) pace_start_longest = pace_charge;
+      if (pace_charge > pace_start_test) pace_start_test = pace_charge;
+      if (pace_charge > pace_allowance) begin
+        pace_fault($sformatf("%0d counted cycles without a word at the start of codeword 0x%04h, the last %0d before word %0d",
+                             pace_charge, pace_index, pace_counted, pace_word));
+      end
+    end else if (pace_counted > 0) begin
+      if (pace_counted > pace_inside_run) begin
+        pace_inside_run = pace_counted;
+        pace_inside_where = where;
+      end
+      if (pace_counted > pace_inside_longest) pace_inside_longest = pace_counted;
+      if (pace_counted > pace_inside_test) pace_inside_test = pace_counted;
+      pace_fault($sformatf("%0d counted cycles without a word before %s", pace_counted, where));
+    end
+    pace_idle = 0;
+    pace_counted = 0;
+    pace_word = -1;
+  endtask
+
+  // Longest counted pauses since the last report.
+  task automatic pace_report(string where);
+    $display("pace %s: longest counted pause inside codewords %0d%s, at a start %0d%s", where, pace_inside_run,
+             (pace_inside_run > 0) ? {" (before ", pace_inside_where, ")"} : "", pace_start_run,
+             (pace_start_run > 0) ? {" (up to ", pace_start_where, ")"} : "");
+    pace_inside_run = 0;
+    pace_start_run = 0;
+  endtask
+
+  // A pause is judged in the cycle after its word left, once the model has
+  // taken the word. A word that restarts the read after a fault ends the
+  // pause unjudged, since the words it waited for were never due. A pause
+  // whose next word changes without a transfer (a command) is judged as one
+  // before the word it waited for.
+  always @(posedge core_clk) begin
+    int word;
+    if (pace_pending) begin
+      if (model.restarts != pace_restarts) begin
+        pace_idle = 0;
+        pace_counted = 0;
+        pace_word = -1;
+      end else begin
+        pace_judge();
+      end
+      pace_pending = 0;
+    end
+    if (core_live && !core_rst_n) begin
+      pace_idle = 0;
+      pace_counted = 0;
+      pace_word = -1;
+      pace_since = 0;
+      pace_refill = 0;
+    end else if (core_live) begin
       if (!core_det_ready) begin
         pace_since = 0;
         pace_refill = 0;
-        pace_gap = 0;
+      end else if (core_det_valid !== 1'b1) begin
+        pace_since++;
+        pace_idle++;
+        if (model.read != null) begin
+          word = (model.read.word == model.read.length) ? 0 : model.read.word;
+          if (pace_word >= 0 && (word != pace_word || model.read.next_index() != pace_index)) pace_judge();
+          pace_word = word;
+          pace_index = model.read.next_index();
+        end
+        pace_restarts = model.restarts;
+        if (pace_counts()) begin
+          if (pace_since <= 16 && pace_refill < 4) pace_refill++;
+          else pace_counted++;
+        end
       end else begin
         pace_since++;
-        lead = least_lead();
-        if (lead < pace_floor + int'(register_value(12'h004) >> 12 & 8'hFF) + int'(register_value(12'h00C) & 7'h7F)) begin
-          pace_gap = 0;
-        end else if (core_det_valid === 1'b1) begin
-          word = (core_det_index == pace_index) ? pace_word + 1 : 0;
-          if (word == 0) pace_start = 0;
-          if (word < 24) pace_start += pace_gap;
-          if (pace_gap > 0 && pace_log > 0) begin
-            $display("%0.1f ns: %0d cycles without a word before word %0d of codeword 0x%04h, %0d after det_ready rose, lead %0d",
-                     $realtime, pace_gap, word, core_det_index, pace_since, lead);
-          end
-          if (pace_gap > 0 && (word >= 24 || pace_start > 3)) begin
-            pace_faults++;
-            if (pace_faults <= 4) begin
-              fail($sformatf("%0d cycles of det_ready high without a word before word %0d of codeword 0x%04h (%0d at its start), %0d samples buffered",
-                             pace_gap, word, core_det_index, pace_start, lead));
-            end
-          end
-          if (pace_gap > pace_longest) pace_longest = pace_gap;
-          pace_gap = 0;
-        end else if (pace_since <= 16 && pace_refill < 4) begin
-          pace_refill++;
-        end else begin
-          pace_gap++;
-        end
-      end
-      if (core_det_valid === 1'b1 && core_det_ready) begin
-        pace_word = (core_det_index == pace_index) ? pace_word + 1 : 0;
-        pace_index = core_det_index;
+        pace_pending = 1;
       end
     end
   end
@@ -3103,6 +3254,191 @@ module rrc_harness
     check_resyncs("commands ahead of the reference mark", 0, 0);
   endtask
 
+  // STARTS THAT MOVE WHILE THE READ LAGS
+
+  // Lane 3 of every group marks `move` samples from its place from codeword
+  // `from` on. A READ seeded from an empty slot starts every offset at 0,
+  // and det_ready drops for 150 cycles after the first word, so that the
+  // moved start comes with its samples long written.
+  task automatic test_start_move();
+    int moves [22] = '{-97, -95, -80, -65, -56, -48, -40, -32, -20, -8, -4, 4, 8, 20, 32, 40, 48, 56, 65, 80, 95, 97};
+    int first = 100;
+    int count = 4;
+    int from;
+    int skew;
+    string where;
+    set_clocks(RX_100, RX_100, RX_100, RX_100);
+    every_edge = '{1, 1, 1, 1};
+    foreach (moves[m]) begin
+      from = 1 + m % 2;
+      where = $sformatf("lane 3 moved by %0d at codeword %0d", moves[m], from);
+      new_tapes(first + 256 * (count + 1));
+      for (int g = 0; g < GROUPS; g++) begin
+        for (int i = 0; i < LANES; i++) begin
+          for (int k = 0; k < count; k++) begin
+            skew = (i == 3 && k >= from) ? moves[m] : 0;
+            tapes[g].place_mark(i, first + 256 * k + skew, 16'hF0A5);
+          end
+        end
+      end
+      clean_tapes();
+      step(where);
+      power_on();
+      configure(32'h0000_2F20, 32'h0010_F0A5, 32'd119, 32'h0);
+      reg_write(12'h044, 0);
+      send_command(retry_command(OP_READ, 16'h4000 + 16'h10 * m, 1, 1, 9));
+      rewind(0);
+      start_streams();
+      wait (core_det_valid === 1'b1);
+      ready_mode = 0;
+      core_cycles(150);
+      ready_mode = 1;
+      wait_position(0, first + 256 * (count - 1));
+      stop_mid(256);
+      drain();
+      check_delivered(where);
+      check_faults(where);
+      check_resyncs(where, 0, 0);
+      pace_report(where);
+    end
+  endtask
+
+  // Every mark, the references' included, lands up to 40 samples from its
+  // place, drawn anew per lane and codeword, so that starts move by up to 80
+  // samples. The read lags after a stall of 150 cycles and must deliver all
+  // 24 codewords.
+  task automatic test_start_spread();
+    int first = 100;
+    int count = 24;
+    int previous;
+    set_clocks(RX_100, RX_100, RX_100, RX_100);
+    every_edge = '{1, 1, 1, 1};
+    new_tapes(first + 256 * (count + 2));
+    for (int g = 0; g < GROUPS; g++) begin
+      for (int i = 0; i < LANES; i++) begin
+        for (int k = 0; k <= count; k++) tapes[g].place_mark(i, first + 256 * k + test_random.range(-40, 40), 16'hF0A5);
+      end
+    end
+    clean_tapes();
+    power_on();
+    configure(32'h0000_2020, 32'h0010_F0A5, 32'd119, 32'h0);
+    reg_write(12'h044, 0);
+    random_coefficients(1);
+    step("every mark up to 40 samples from its place, the read lagging after a stall");
+    send_command(retry_command(OP_READ, 16'h4400));
+    rewind(0);
+    previous = words_seen;
+    start_streams();
+    wait (core_det_valid === 1'b1);
+    ready_mode = 0;
+    core_cycles(150);
+    ready_mode = 1;
+    wait_position(0, first + 256 * count - 64);
+    settle("starts spread by 80", 256);
+    check_resyncs("starts spread by 80", 0, 0);
+    if (words_seen - previous < 256 * count) begin
+      fail($sformatf("starts spread by 80: %0d words for %0d codewords", words_seen - previous, count));
+    end
+  endtask
+
+  // Reads one after another without a seed at S = 256, each over `per_read`
+  // codewords with its own skews (skews[(r * GROUPS + g) * LANES + i]), and
+  // every mark drawn within `jitter` samples of its lane's skew. Each READ
+  // is taken half a codeword before its first reference mark, so the read
+  // before has measured none of the new marks. Codeword 0 of a read then
+  // keeps the offsets of the read before, and codeword 1 moves every lane.
+  // With `stall` det_ready drops for 150 cycles after each first word.
+  task automatic read_series(int skews [$], int reads, int per_read, int jitter, int window, int limit, bit stall,
+                             int index, string where);
+    int first = 100;
+    int count;
+    int read;
+    int skew;
+    int previous;
+    count = reads * per_read;
+    new_tapes(first + 256 * (count + 2));
+    for (int g = 0; g < GROUPS; g++) begin
+      for (int i = 0; i < LANES; i++) begin
+        for (int k = 0; k <= count; k++) begin
+          read = (k < count) ? k / per_read : reads - 1;
+          skew = skews[(read * GROUPS + g) * LANES + i];
+          if (jitter > 0) skew += test_random.range(-jitter, jitter);
+          tapes[g].place_mark(i, first + 256 * k + skew, 16'hF0A5);
+        end
+      end
+    end
+    clean_tapes();
+    power_on();
+    configure(32'h0000_2020, 32'h0010_F0A5, window, 32'h0);
+    reg_write(12'h044, limit);
+    random_coefficients(1);
+    step($sformatf("%s: %0d reads, MARK_WINDOW %0d, REF_MISS_LIMIT %0d", where, reads, window, limit));
+    rewind(0);
+    previous = words_seen;
+    for (int r = 0; r < reads; r++) begin
+      if (r > 0) wait_position(0, first + 256 * per_read * r - 128);
+      send_command(retry_command(OP_READ, index + 16'h40 * r));
+      if (r == 0) start_streams();
+      if (stall) begin
+        wait_index(index + 16'h40 * r);
+        ready_mode = 0;
+        core_cycles(150);
+        ready_mode = 1;
+      end
+    end
+    wait_position(0, first + 256 * count - 64);
+    settle(where, 256);
+    check_resyncs(where, 0, 0);
+    if (words_seen - previous < 256 * (count - reads)) begin
+      fail($sformatf("%s: %0d words for %0d codewords", where, words_seen - previous, count));
+    end
+    pace_report(where);
+  endtask
+
+  // Lanes at new skews within 40 samples of the reference in each read, and
+  // lane 3 of every group 48 to 64 samples late in one read and at its place
+  // in the next. det_ready stays high.
+  task automatic test_kept_offsets();
+    int late [5] = '{48, 64, 52, 60, 56};
+    int skews [$];
+    set_clocks(RX_100, RX_100, RX_100, RX_100);
+    every_edge = '{1, 1, 1, 1};
+    for (int phase = 0; phase < 2; phase++) begin
+      skews.delete();
+      for (int r = 0; r < 12; r++) begin
+        for (int g = 0; g < GROUPS; g++) begin
+          for (int i = 0; i < LANES; i++) skews.push_back((i == 0) ? 0 : test_random.range(-40, 40));
+        end
+      end
+      read_series(skews, 12, 3, 0, (phase == 0) ? 119 : 115, (phase == 0) ? 0 : 3, 0, 16'h5000 + 16'h1000 * phase,
+                  "skews kept from the read before");
+    end
+    skews.delete();
+    for (int r = 0; r < 10; r++) begin
+      for (int g = 0; g < GROUPS; g++) begin
+        for (int i = 0; i < LANES; i++) skews.push_back((i == 3 && r % 2 == 0) ? late[r / 2] : 0);
+      end
+    end
+    read_series(skews, 10, 3, 0, 119, 0, 0, 16'h7000, "lane 3 back at its place");
+  endtask
+
+  // Every mark within 20 samples of a per-read skew, and per-read skews of
+  // 40 to 75 samples from the reference whose sign changes from read to
+  // read, so that a read's second codeword moves every lane by up to 190
+  // samples. det_ready drops for 150 cycles after each read's first word.
+  task automatic test_tail_moves();
+    int skews [$];
+    int reads = 6;
+    set_clocks(RX_100, RX_100, RX_100, RX_100);
+    every_edge = '{1, 1, 1, 1};
+    for (int r = 0; r < reads; r++) begin
+      for (int g = 0; g < GROUPS; g++) begin
+        for (int i = 0; i < LANES; i++) skews.push_back((i == 0) ? 0 : ((r % 2 == 0) ? 1 : -1) * test_random.range(40, 75));
+      end
+    end
+    read_series(skews, reads, 5, 20, 119, 0, 1, 16'h7800, "skews changing between reads");
+  endtask
+
   // SPEED EXTREMES
 
   task automatic test_speed();
@@ -3144,6 +3480,7 @@ module rrc_harness
       "workload": return 120.0;
       "live_change": return 800.0;
       "cw_pause": return 600.0;
+      "start_move", "kept_offsets": return 600.0;
       default: return 200.0;
     endcase
   endfunction
@@ -3181,6 +3518,10 @@ module rrc_harness
       "live_change": test_live_change();
       "cw_pause": test_cw_pause();
       "lead_command": test_lead_command();
+      "start_move": test_start_move();
+      "start_spread": test_start_spread();
+      "kept_offsets": test_kept_offsets();
+      "tail_moves": test_tail_moves();
       default: fail({"no test named ", name});
     endcase
   endtask
@@ -3193,6 +3534,8 @@ module rrc_harness
       reported++;
     end
     $display("FIGURE cycles %0d", core_cycle);
+    $display("FIGURE pace_inside_cycles %0d", pace_inside_longest);
+    $display("FIGURE pace_start_cycles %0d", pace_start_longest);
     $display("output digest %08h over %0d words", digest, words_seen);
     $display("words checked %0d, mismatches %0d, errors %0d", model.words_checked, model.mismatches, errors);
     if (errors == 0 && model.mismatches == 0) $display("BENCH PASS");
@@ -3236,6 +3579,8 @@ module rrc_harness
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("verbose=%d", verbose));
     void'($value$plusargs("pace_log=%d", pace_log));
+    void'($value$plusargs("pace_allowance=%d", pace_allowance));
+    void'($value$plusargs("pace_start_words=%d", pace_start_words));
     void'($value$plusargs("ref_miss_limit=%d", limit_override));
     if ($test$plusargs("trace")) rrc_reader::trace = 1;
     tape_random = new(seed);
@@ -3254,6 +3599,10 @@ module rrc_harness
     foreach (test_list[k]) begin
       if (k > 0) idle_bench();
       run_test(test_list[k]);
+      $display("pace %s: longest counted pause inside codewords %0d, at a start %0d, %0d pace faults in the run",
+               test_list[k], pace_inside_test, pace_start_test, pace_faults);
+      pace_inside_test = 0;
+      pace_start_test = 0;
     end
     finish_run();
   end
