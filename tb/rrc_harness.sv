@@ -716,13 +716,18 @@ module rrc_harness
   // the end-of-run check allows, and a flowing stream moves them on in fewer
   // cycles than pace_age. Up to four cycles are free in the first 16 after
   // det_ready returns.
-  // Counted cycles before the first pace_start_words words of a codeword are
-  // charged to its start, which may take pace_allowance of them. Any other
-  // counted cycle fails.
+  // Counted cycles between the last word of a codeword and word 0 of the
+  // next one of the same read are charged to that start. It may take
+  // pace_small_allowance of them where every track starts within
+  // pace_small_move samples of the sample after its last one in the codeword
+  // before, and pace_large_allowance otherwise. The pause before the first
+  // word of a read or of a restart has no bound in the interface, so it is
+  // only reported. Any other counted cycle fails.
   int     pace_age = 56;
   int     pace_trail = 24;
-  int     pace_allowance = 3;
-  int     pace_start_words = 24;
+  int     pace_small_allowance = 3;
+  int     pace_large_allowance = 28;
+  int     pace_small_move = 8;
   int     pace_log = 0;
   int     pace_faults = 0;
   int     pace_since = 0;
@@ -730,20 +735,28 @@ module rrc_harness
   int     pace_idle = 0;           // cycles of det_ready high since the last word
   int     pace_counted = 0;        // of those, counted
   int     pace_word = -1;          // next word and codeword in those cycles
+  bit     pace_first = 0;          // next word is the first of a read or restart
+  int     pace_move = 0;           // largest track move at the next start
   int     pace_restarts = 0;       // restarts of the model before the word left
   bit     pace_pending = 0;
   logic [15:0] pace_index = '0;
-  int     pace_charge = 0;         // counted cycles charged to the start of pace_charged
-  logic [15:0] pace_charged = '0;
   int     pace_longest = 0;
+
+  // longest counted pauses: run, test, since the last report
   int     pace_inside_longest = 0;
-  int     pace_start_longest = 0;
-  int     pace_inside_run = 0;
-  int     pace_start_run = 0;
+  int     pace_small_longest = 0;
+  int     pace_large_longest = 0;
+  int     pace_first_longest = 0;
   int     pace_inside_test = 0;
-  int     pace_start_test = 0;
+  int     pace_small_test = 0;
+  int     pace_large_test = 0;
+  int     pace_first_test = 0;
+  int     pace_inside_run = 0;
+  int     pace_small_run = 0;
+  int     pace_large_run = 0;
   string  pace_inside_where = "";
-  string  pace_start_where = "";
+  string  pace_small_where = "";
+  string  pace_large_where = "";
 
   longint   vector_cycle [GROUPS][$];  // core cycle at which each write index arrived
   rrc_epoch vector_epoch [GROUPS];
@@ -823,29 +836,73 @@ module rrc_harness
     else errors++;
   endtask
 
+  // Largest distance, over every track and open outcome, of a start in the
+  // next codeword from the sample after the track's last one in the codeword
+  // before. Only called while that codeword is measured.
+  function automatic int next_start_move();
+    rrc_reader reader;
+    int c;
+    int move;
+    int most;
+    most = 0;
+    for (int g = 0; g < GROUPS; g++) begin
+      foreach (model.read.candidates[g][k]) begin
+        reader = model.read.candidates[g][k];
+        c = reader.codeword + 1;
+        if (reader.word != reader.length || reader.base.size() <= c) continue;
+        for (int i = 0; i < LANES; i++) begin
+          move = reader.base[c] + reader.offset(c, i) - (reader.base[c-1] + reader.offset(c - 1, i) + reader.length);
+          if (move < 0) move = -move;
+          if (move > most) most = move;
+        end
+      end
+    end
+    return most;
+  endfunction
+
   // The pause before a word that leaves now.
   task automatic pace_judge();
     string where;
+    int allowance;
     where = $sformatf("word %0d of codeword 0x%04h", pace_word, pace_index);
     if (pace_idle > 0 && pace_log > 0) begin
-      $display("%0.1f ns: %0d cycles without a word, %0d counted, before %s, %0d after det_ready rose",
-               $realtime, pace_idle, pace_counted, (pace_word < 0) ? "the next word" : where, pace_since);
+      $display("%0.1f ns: %0d cycles without a word, %0d counted, before %s%s, %0d after det_ready rose",
+               $realtime, pace_idle, pace_counted, (pace_word < 0) ? "the next word" : where,
+               (pace_word == 0 && !pace_first) ? $sformatf(" (move %0d)", pace_move) : "", pace_since);
     end
     if (pace_counted > pace_longest) pace_longest = pace_counted;
-    if (pace_counted > 0 && pace_word < pace_start_words) begin
-      if (pace_index != pace_charged) pace_charge = 0;
-      pace_charged = pace_index;
-      pace_charge += pace_counted;
-      if (pace_charge > pace_start_run) begin
-        pace_start_run = pace_charge;
-        pace_start_where = where;
+
+    // first word of a read or restart
+    if (pace_counted > 0 && pace_first) begin
+      if (pace_counted > pace_first_longest) pace_first_longest = pace_counted;
+      if (pace_counted > pace_first_test) pace_first_test = pace_counted;
+
+    // codeword start
+    end else if (pace_counted > 0 && pace_word == 0) begin
+      where = $sformatf("%s, move %0d", where, pace_move);
+      if (pace_move <= pace_small_move) begin
+        allowance = pace_small_allowance;
+        if (pace_counted > pace_small_run) begin
+          pace_small_run = pace_counted;
+          pace_small_where = where;
+        end
+        if (pace_counted > pace_small_longest) pace_small_longest = pace_counted;
+        if (pace_counted > pace_small_test) pace_small_test = pace_counted;
+      end else begin
+        allowance = pace_large_allowance;
+        if (pace_counted > pace_large_run) begin
+          pace_large_run = pace_counted;
+          pace_large_where = where;
+        end
+        if (pace_counted > pace_large_longest) pace_large_longest = pace_counted;
+        if (pace_counted > pace_large_test) pace_large_test = pace_counted;
       end
-      if (pace_charge > pace_start_longest) pace_start_longest = pace_charge;
-      if (pace_charge > pace_start_test) pace_start_test = pace_charge;
-      if (pace_charge > pace_allowance) begin
-        pace_fault($sformatf("%0d counted cycles without a word at the start of codeword 0x%04h, the last %0d before word %0d",
-                             pace_charge, pace_index, pace_counted, pace_word));
+      if (pace_counted > allowance) begin
+        pace_fault($sformatf("%0d counted cycles without a word at the start of codeword 0x%04h, move %0d, allowed %0d",
+                             pace_counted, pace_index, pace_move, allowance));
       end
+
+    // inside a codeword
     end else if (pace_counted > 0) begin
       if (pace_counted > pace_inside_run) begin
         pace_inside_run = pace_counted;
@@ -858,15 +915,19 @@ module rrc_harness
     pace_idle = 0;
     pace_counted = 0;
     pace_word = -1;
+    pace_first = 0;
+    pace_move = 0;
   endtask
 
   // Longest counted pauses since the last report.
   task automatic pace_report(string where);
-    $display("pace %s: longest counted pause inside codewords %0d%s, at a start %0d%s", where, pace_inside_run,
-             (pace_inside_run > 0) ? {" (before ", pace_inside_where, ")"} : "", pace_start_run,
-             (pace_start_run > 0) ? {" (up to ", pace_start_where, ")"} : "");
+    $display("pace %s: longest counted pause inside codewords %0d%s, at small-move starts %0d%s, at large-move starts %0d%s",
+             where, pace_inside_run, (pace_inside_run > 0) ? {" (before ", pace_inside_where, ")"} : "",
+             pace_small_run, (pace_small_run > 0) ? {" (before ", pace_small_where, ")"} : "",
+             pace_large_run, (pace_large_run > 0) ? {" (before ", pace_large_where, ")"} : "");
     pace_inside_run = 0;
-    pace_start_run = 0;
+    pace_small_run = 0;
+    pace_large_run = 0;
   endtask
 
   // A pause is judged in the cycle after its word left, once the model has
@@ -876,11 +937,14 @@ module rrc_harness
   // before the word it waited for.
   always @(posedge core_clk) begin
     int word;
+    int move;
     if (pace_pending) begin
       if (model.restarts != pace_restarts) begin
         pace_idle = 0;
         pace_counted = 0;
         pace_word = -1;
+        pace_first = 0;
+        pace_move = 0;
       end else begin
         pace_judge();
       end
@@ -890,6 +954,8 @@ module rrc_harness
       pace_idle = 0;
       pace_counted = 0;
       pace_word = -1;
+      pace_first = 0;
+      pace_move = 0;
       pace_since = 0;
       pace_refill = 0;
     end else if (core_live) begin
@@ -903,12 +969,20 @@ module rrc_harness
           word = (model.read.word == model.read.length) ? 0 : model.read.word;
           if (pace_word >= 0 && (word != pace_word || model.read.next_index() != pace_index)) pace_judge();
           pace_word = word;
+          pace_first = model.read.word == 0;
           pace_index = model.read.next_index();
         end
         pace_restarts = model.restarts;
         if (pace_counts()) begin
-          if (pace_since <= 16 && pace_refill < 4) pace_refill++;
-          else pace_counted++;
+          if (pace_since <= 16 && pace_refill < 4) begin
+            pace_refill++;
+          end else begin
+            pace_counted++;
+            if (model.read.word == model.read.length) begin
+              move = next_start_move();
+              if (move > pace_move) pace_move = move;
+            end
+          end
         end
       end else begin
         pace_since++;
@@ -3535,7 +3609,9 @@ module rrc_harness
     end
     $display("FIGURE cycles %0d", core_cycle);
     $display("FIGURE pace_inside_cycles %0d", pace_inside_longest);
-    $display("FIGURE pace_start_cycles %0d", pace_start_longest);
+    $display("FIGURE pace_small_start_cycles %0d", pace_small_longest);
+    $display("FIGURE pace_large_start_cycles %0d", pace_large_longest);
+    $display("FIGURE pace_first_word_cycles %0d", pace_first_longest);
     $display("output digest %08h over %0d words", digest, words_seen);
     $display("words checked %0d, mismatches %0d, errors %0d", model.words_checked, model.mismatches, errors);
     if (errors == 0 && model.mismatches == 0) $display("BENCH PASS");
@@ -3579,8 +3655,8 @@ module rrc_harness
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("verbose=%d", verbose));
     void'($value$plusargs("pace_log=%d", pace_log));
-    void'($value$plusargs("pace_allowance=%d", pace_allowance));
-    void'($value$plusargs("pace_start_words=%d", pace_start_words));
+    void'($value$plusargs("pace_small_allowance=%d", pace_small_allowance));
+    void'($value$plusargs("pace_large_allowance=%d", pace_large_allowance));
     void'($value$plusargs("ref_miss_limit=%d", limit_override));
     if ($test$plusargs("trace")) rrc_reader::trace = 1;
     tape_random = new(seed);
@@ -3599,10 +3675,12 @@ module rrc_harness
     foreach (test_list[k]) begin
       if (k > 0) idle_bench();
       run_test(test_list[k]);
-      $display("pace %s: longest counted pause inside codewords %0d, at a start %0d, %0d pace faults in the run",
-               test_list[k], pace_inside_test, pace_start_test, pace_faults);
+      $display("pace %s: longest counted pause inside codewords %0d, at small-move starts %0d, at large-move starts %0d, before a first word %0d, %0d pace faults in the run",
+               test_list[k], pace_inside_test, pace_small_test, pace_large_test, pace_first_test, pace_faults);
       pace_inside_test = 0;
-      pace_start_test = 0;
+      pace_small_test = 0;
+      pace_large_test = 0;
+      pace_first_test = 0;
     end
     finish_run();
   end
