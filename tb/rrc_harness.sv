@@ -868,7 +868,7 @@ module rrc_harness
     if (pace_idle > 0 && pace_log > 0) begin
       $display("%0.1f ns: %0d cycles without a word, %0d counted, before %s%s, %0d after det_ready rose",
                $realtime, pace_idle, pace_counted, (pace_word < 0) ? "the next word" : where,
-               (pace_word == 0 && !pace_first) ? $sformatf(" (move %0d)", pace_move) : "", pace_since);
+               (pace_word == 0 && !pace_first && pace_counted > 0) ? $sformatf(" (move %0d)", pace_move) : "", pace_since);
     end
     if (pace_counted > pace_longest) pace_longest = pace_counted;
 
