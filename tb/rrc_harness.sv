@@ -3423,7 +3423,7 @@ module rrc_harness
   // keeps the offsets of the read before, and codeword 1 moves every lane.
   // With `stall` det_ready drops for 150 cycles after each first word.
   task automatic read_series(int skews [$], int reads, int per_read, int jitter, int window, int limit, bit stall,
-                             int index, string where);
+                             int index, string where, int data_set_shift = 0);
     int first = 100;
     int count;
     int read;
@@ -3443,10 +3443,11 @@ module rrc_harness
     end
     clean_tapes();
     power_on();
-    configure(32'h0000_2020, 32'h0010_F0A5, window, 32'h0);
+    configure(32'h0000_2020 | (data_set_shift << 8), 32'h0010_F0A5, window, 32'h0);
     reg_write(12'h044, limit);
     random_coefficients(1);
-    step($sformatf("%s: %0d reads, MARK_WINDOW %0d, REF_MISS_LIMIT %0d", where, reads, window, limit));
+    step($sformatf("%s: %0d reads, DS_SHIFT %0d, MARK_WINDOW %0d, REF_MISS_LIMIT %0d", where, reads, data_set_shift,
+                   window, limit));
     rewind(0);
     previous = words_seen;
     for (int r = 0; r < reads; r++) begin
@@ -3469,24 +3470,31 @@ module rrc_harness
     pace_report(where);
   endtask
 
-  // Lanes at new skews within 40 samples of the reference in each read, and
-  // lane 3 of every group 48 to 64 samples late in one read and at its place
-  // in the next. det_ready stays high.
+  // Every lane, the references included, at new skews within 40 samples of
+  // its place in each read, and lane 3 of every group 48 to 64 samples late
+  // in one read and at its place in the next. det_ready stays high.
+  //
+  // The references move as well. Codeword 0 applies the kept offsets from
+  // the new reference mark, so a track of codeword 0 can end after the last
+  // start of codeword 1. The read then lags its samples at that start, which
+  // the fetches of the moved starts need in order to show as counted cycles.
   task automatic test_kept_offsets();
     int late [5] = '{48, 64, 52, 60, 56};
+    int reads = 32;
     int skews [$];
     set_clocks(RX_100, RX_100, RX_100, RX_100);
     every_edge = '{1, 1, 1, 1};
     for (int phase = 0; phase < 2; phase++) begin
       skews.delete();
-      for (int r = 0; r < 12; r++) begin
+      for (int r = 0; r < reads; r++) begin
         for (int g = 0; g < GROUPS; g++) begin
-          for (int i = 0; i < LANES; i++) skews.push_back((i == 0) ? 0 : test_random.range(-40, 40));
+          for (int i = 0; i < LANES; i++) skews.push_back(test_random.range(-40, 40));
         end
       end
-      read_series(skews, 12, 3, 0, (phase == 0) ? 119 : 115, (phase == 0) ? 0 : 3, 0, 16'h5000 + 16'h1000 * phase,
-                  "skews kept from the read before");
+      read_series(skews, reads, 3, 0, (phase == 0) ? 119 : 115, (phase == 0) ? 0 : 3, 0, 16'h5000 + 16'h1000 * phase,
+                  "skews kept from the read before", (phase == 0) ? 15 : 0);
     end
+
     skews.delete();
     for (int r = 0; r < 10; r++) begin
       for (int g = 0; g < GROUPS; g++) begin
@@ -3554,7 +3562,8 @@ module rrc_harness
       "workload": return 120.0;
       "live_change": return 800.0;
       "cw_pause": return 600.0;
-      "start_move", "kept_offsets": return 600.0;
+      "start_move": return 600.0;
+      "kept_offsets": return 1200.0;
       default: return 200.0;
     endcase
   endfunction
