@@ -727,7 +727,7 @@ module rrc_harness
   int     pace_trail = 24;
   int     pace_small_allowance = 3;
   int     pace_large_allowance = 28;
-  int     pace_small_move = 8;
+  int     pace_small_move = 7;
   int     pace_log = 0;
   int     pace_faults = 0;
   int     pace_since = 0;
