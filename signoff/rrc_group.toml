@@ -131,7 +131,7 @@ registers = [
     "u_deskew.pointer", "u_deskew.read_a_slot", "u_deskew.read_a_valid",
     "u_deskew.read_b_slot", "u_deskew.read_b_valid", "u_deskew.read_known",
     "u_deskew.release_first", "u_deskew.rows_valid", "u_deskew.select_samples",
-    "u_deskew.sweep_back", "u_deskew.waiting_q", "u_deskew.window_live",
+    "u_deskew.waiting_q", "u_deskew.window_live",
     "u_deskew.window_lost"
 ]
 reason = "not retimed: per-lane arrays named per element by synthesis and per flattened bit by the RTL check, and the registers whose next state reads them; the final netlist is proved equal to the RTL by the project's equivalence run"
