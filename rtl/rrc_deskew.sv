@@ -501,7 +501,7 @@ module rrc_deskew (
       // the lane of the pending A pick is served through that pick
       request[i] = open & ~(issue_a_valid & (issue_a_lane == 3'(i)));
       waiting[i] = near_end & pend_fresh & pend_window[i] & (head_last[i] >= alloc_count[i]) & (alloc_count[i] >= pend_pos[i][4:3]);
-      urgent[i] = request[i] & (waiting_q[i] | (tail & release_first[i] & ~early_placed[i]) | (alloc_count[i] < 2'd2));
+      urgent[i] = request[i] & (waiting_q[i] | (near_end & release_first[i] & ~early_placed[i]) | (alloc_count[i] < 2'd2));
     end
   end
 
@@ -946,6 +946,7 @@ module rrc_deskew (
       logic [1:0] newest;      // window word of the newest fetch
       logic       read_late;
       logic       pend_late;
+      logic [1:0] start_need;  // last window word that the start needs fetched
 
       ahead = {written[i][7], written[i]} - {3'd0, reach[8:3]};
       usable = window_live[i] & ~window_lost[i];
@@ -971,7 +972,10 @@ module rrc_deskew (
                      & is_written(read_pos[i][4:0], reach[2:0], ahead))) begin
         ready_next = 1'b0;
       end
-      if (~(pend_window[i] & usable & kept & (pend_pos[i][4:0] <= 5'd18) & (head_last[i] < alloc_count[i]) & ~pend_late & is_written(pend_pos[i][4:0], reach[2:0], ahead))) begin
+      // A start placed early also waits for the word after its own, since
+      // lanes placed together would otherwise all fetch it after the start.
+      start_need = (early_placed[i] & (pend_pos[i][4:3] != 2'd2)) ? pend_pos[i][4:3] + 2'd1 : head_last[i];
+      if (~(pend_window[i] & usable & kept & (pend_pos[i][4:0] <= 5'd18) & (start_need < alloc_count[i]) & ~pend_late & is_written(pend_pos[i][4:0], reach[2:0], ahead))) begin
         cw_ready_next = 1'b0;
       end
     end
