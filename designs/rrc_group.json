@@ -75,7 +75,7 @@
       "+test=reread,host_sweep,cw_pause",
       "+test=backpressure,stale_ref,start_spread",
       "+test=registers,ref_resync,change_counts,kept_offsets",
-      "+test=coefficients,spread",
+      "+test=coefficients,spread,catch_up_jitter",
       "+test=merge,moves_together,window_clamp"
     ]
   },

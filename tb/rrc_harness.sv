@@ -70,6 +70,15 @@ module rrc_harness
   rrc_random  axi_read_random;
   rrc_random  test_random;
 
+  function automatic void seed_generators(int value);
+    tape_random = new(value);
+    ready_random = new(value + 11);
+    axi_random = new(value + 23);
+    axi_read_random = new(value + 29);
+    test_random = new(value + 37);
+    foreach (junk_random[g]) junk_random[g] = new(value + 101 * (g + 1));
+  endfunction
+
   string      test_name = "workload";
   int         seed = 1;
   int         errors = 0;
@@ -3521,6 +3530,69 @@ module rrc_harness
     read_series(skews, reads, 5, 20, 119, 0, 1, 16'h7800, "skews changing between reads");
   endtask
 
+  // S = 256 with every mark drawn anew per codeword within `jitter` samples
+  // of its place, the references' too with `references` set. det_ready drops
+  // for 150 cycles once the first word is out and again every fourth
+  // codeword, so that the read catches up over moved starts for most of its
+  // 40 codewords.
+  task automatic jittered_catch_up(int jitter, bit references, int margin, int index);
+    int first = 100;
+    int count = 40;
+    int skew;
+    int previous;
+    string where;
+    where = $sformatf("marks within %0d, references %s, AVAIL_MARGIN %0d", jitter, references ? "drawn" : "fixed",
+                      margin);
+    new_tapes(first + 256 * (count + 2));
+    for (int g = 0; g < GROUPS; g++) begin
+      for (int i = 0; i < LANES; i++) begin
+        for (int k = 0; k <= count; k++) begin
+          skew = (i == 0 && !references) ? 0 : test_random.range(-jitter, jitter);
+          tapes[g].place_mark(i, first + 256 * k + skew, 16'hF0A5);
+        end
+      end
+    end
+    clean_tapes();
+    step(where);
+    power_on();
+    configure(32'h0000_0020 | (margin << 12), 32'h0010_F0A5, 32'd23, 32'h0);
+    reg_write(12'h044, 0);
+    random_coefficients(1);
+    send_command(retry_command(OP_READ, index));
+    rewind(0);
+    previous = words_seen;
+    start_streams();
+    wait (core_det_valid === 1'b1);
+    for (int k = 0; k < count / 4 - 1; k++) begin
+      ready_mode = 0;
+      core_cycles(150);
+      ready_mode = 1;
+      wait_position(0, first + 256 * (4 * k + 5));
+    end
+    settle(where, 256);
+    check_resyncs(where, 0, 0);
+    if (words_seen - previous < 256 * (count - 3)) begin
+      fail($sformatf("%s: %0d words, fewer than %0d codewords", where, words_seen - previous, count - 3));
+    end
+    pace_report(where);
+  endtask
+
+  // Each setting draws its marks from a seed of its own instead of the bench
+  // seed, because a counted cycle in 40 codewords is rare. These draws catch
+  // a deskew buffer that fetches the word after an early start too late.
+  // set_clocks repeats the draws of a run that starts with the setting, and
+  // the rx clocks keep the phases they started with.
+  task automatic test_catch_up_jitter();
+    int settings [3][4] = '{'{20, 0, 0, 3}, '{20, 1, 2, 4}, '{36, 1, 0, 6}};  // jitter, references, margin, draw
+    set_clocks(RX_100, RX_100, RX_100, RX_100);
+    every_edge = '{1, 1, 1, 1};
+    foreach (settings[n]) begin
+      seed_generators(settings[n][3]);
+      set_clocks(RX_100, RX_100, RX_100, RX_100);
+      jittered_catch_up(settings[n][0], settings[n][1], settings[n][2], 16'h6000 + 16'h400 * n);
+    end
+  endtask
+
   // SPEED EXTREMES
 
   task automatic test_speed();
@@ -3564,6 +3636,7 @@ module rrc_harness
       "cw_pause": return 600.0;
       "start_move": return 600.0;
       "kept_offsets": return 1200.0;
+      "catch_up_jitter": return 600.0;
       default: return 200.0;
     endcase
   endfunction
@@ -3605,6 +3678,7 @@ module rrc_harness
       "start_spread": test_start_spread();
       "kept_offsets": test_kept_offsets();
       "tail_moves": test_tail_moves();
+      "catch_up_jitter": test_catch_up_jitter();
       default: fail({"no test named ", name});
     endcase
   endtask
@@ -3668,12 +3742,7 @@ module rrc_harness
     void'($value$plusargs("pace_large_allowance=%d", pace_large_allowance));
     void'($value$plusargs("ref_miss_limit=%d", limit_override));
     if ($test$plusargs("trace")) rrc_reader::trace = 1;
-    tape_random = new(seed);
-    ready_random = new(seed + 11);
-    axi_random = new(seed + 23);
-    axi_read_random = new(seed + 29);
-    test_random = new(seed + 37);
-    foreach (junk_random[g]) junk_random[g] = new(seed + 101 * (g + 1));
+    seed_generators(seed);
     #0.1;
     if (speed_run) test_name = "speed";
     split_names(test_name);
