@@ -427,8 +427,10 @@ codeword's end is of this kind.
 
 A start further away is placed in the codeword's last 24 steps, once the last
 words have landed: the window keeps them in its first slots and fetches the
-start's words behind them. Where that cannot happen in time, the start is
-placed at the boundary. The worst case is every lane of a group placed there:
+start's words behind them. Such a start also waits for the word after its
+own, since lanes placed together would otherwise all fetch that word in the
+first steps of the codeword, with the read taking a word per cycle. Where
+the placement cannot happen in time, the start is placed at the boundary. The worst case is every lane of a group placed there:
 the placements take one lane per cycle from the first cycle after the last
 step, the sixteen words are picked at one per cycle at least from the second,
 and the last lands 4 or 5 cycles after its pick, by cycle 23. The readiness
