@@ -869,7 +869,8 @@ steps and ``AVAIL_MARGIN`` samples beyond them to be written. A track whose
 window moves to its next start in the last steps of a codeword keeps the
 codeword's last words, and its part of ``avail_ready`` then takes the check
 made when it moved, which covered the codeword's last sample and
-``AVAIL_MARGIN`` samples beyond it. ``avail_cw_ready``
+``AVAIL_MARGIN`` samples beyond it. Its part of ``avail_cw_ready`` also waits
+until the word after the start's word has been fetched. ``avail_cw_ready``
 falls within two cycles of a ``skew_valid`` and is valid again from the third
 cycle after it.
 
