@@ -373,6 +373,42 @@ for the top.
      - 0
      - 7,501,770
      - *Release 1.4*
+   * - release 1.5 partition (commit f324c95), clean checkout
+     - finish
+     - +0.731
+     - 0
+     - +0.112
+     - 0
+     - 0
+     - 874,340
+     - *Release 1.5*
+   * - release 1.5 top (commit f324c95), clean checkout
+     - finish
+     - +0.363
+     - 0
+     - +0.099
+     - 0
+     - 0
+     - 7,514,629
+     - *Release 1.5*
+   * - partition of commit 64378dc, working build
+     - finish
+     - +0.975
+     - 0
+     - +0.113
+     - 0
+     - 0
+     - 871,254
+     - *Release 1.5*
+   * - top of commit 64378dc, working build
+     - finish
+     - +0.374
+     - 0
+     - +0.098
+     - 0
+     - 0
+     - 7,511,715
+     - *Release 1.5*
 
 Top runs 1 to 6 give slack after the clock trees, since they stop at global
 route. Sign-off figures are in *Partition from placement to GDS* and
