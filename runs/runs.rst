@@ -409,6 +409,26 @@ for the top.
      - 0
      - 7,511,715
      - *Release 1.5*
+   * - release 1.5 partition (commit 300e9b2), clean checkout; equal to
+       the working build of commit 64378dc
+     - finish
+     - +0.975
+     - 0
+     - +0.113
+     - 0
+     - 0
+     - 871,254
+     - *Release 1.5*
+   * - release 1.5 top (commit 300e9b2), clean checkout; equal to the
+       working build of commit 64378dc
+     - finish
+     - +0.374
+     - 0
+     - +0.098
+     - 0
+     - 0
+     - 7,511,715
+     - *Release 1.5*
 
 Top runs 1 to 6 give slack after the clock trees, since they stop at global
 route. Sign-off figures are in *Partition from placement to GDS* and
