@@ -340,6 +340,8 @@ by the flow's picture script.
 
 CI (``.ci/run``, fresh clone of commit 300e9b2, empty HOME, sign-off checks
 at four jobs) passed 8 of 8 in 130 minutes beside the release run.
+CI of commit 377e6bd, which adds this record and the README, passed 8 of 8
+in 74 minutes with the sign-off checks at eight jobs.
 
 Not checked
 -----------
