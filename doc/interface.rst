@@ -249,7 +249,9 @@ is *P* = *G*\ :sub:`g`\ (*j* - 1) + *S*. A mark of the group belongs to codeword
 *P* + *W*\ :sub:`g` + ``MARK_WINDOW``, where *W*\ :sub:`g` is the group's window
 offset (signed, 9 bits, see Reference move), which is 0 until the group's
 reference lane first changes;
-the first such mark of each track counts, and other marks are ignored. With *R*
+the first such mark of each track counts, and other marks are ignored.
+Codeword *j* + 1's window opens once the measurement of *j* is complete; a
+mark that comes before that counts for *j* or not at all. With *R*
 the reference lane's mark time (if it has one) and *m* a track's mark time::
 
     e_ref   = R - P, or 0 if the reference lane has no mark for codeword j

@@ -392,11 +392,20 @@ Codeword and window
 ~~~~~~~~~~~~~~~~~~~
 
 The tracker decides which codeword a mark belongs to by its distance from the
-prediction. A mark window of ``MARK_WINDOW`` samples on each side must not reach
-the neighbouring codeword's window, and a lane may lead the reference by up to
-the window, so ``MARK_WINDOW`` < *S* / 2 - 8 (one word of margin for the
-transpose). With the smallest codeword (*S* = 64) the window is at most 23
-samples, and at the reset value of 16 every codeword length is allowed.
+prediction. A lane may lead the reference by up to the window, so
+``MARK_WINDOW`` < *S* / 2 - 8 (one word of margin for the transpose) keeps a
+lane's mark within its own codeword's window of ``MARK_WINDOW`` samples on each
+side. With the smallest codeword (*S* = 64) the window is at most 23 samples,
+and at the reset value of 16 every codeword length is allowed.
+
+The bound does not keep consecutive windows apart. Codeword *j* + 1's window
+is placed from *G*\ :sub:`g`\ (*j*), so where *j*'s reference mark comes early
+by more than about *S* - 2 x ``MARK_WINDOW`` - 4 samples, that window opens
+before *j*'s own window closes on its time-out (*S* = 64 and ``MARK_WINDOW``
+23 with the reference 14 or more samples early). The tracker measures one
+codeword at a time, so *j* + 1's window opens only once *j*'s measurement is
+complete, and a mark that comes before that counts for *j* or not at all. The
+lag rule is unaffected, since it names the window of codeword *j* + 2.
 
 The partition holds one pending offset set. The tracker keeps the next
 codeword's result until the current codeword has started, so the read side may
