@@ -115,7 +115,7 @@
       "+test=backpressure,stale_ref,start_spread",
       "+test=registers,ref_resync,change_counts,kept_offsets",
       "+test=coefficients,spread,catch_up_jitter",
-      "+test=merge,moves_together,window_clamp"
+      "+test=merge,moves_together,window_clamp,early_reference"
     ]
   },
   "spec": "doc/plan.rst",

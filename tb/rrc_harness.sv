@@ -3593,6 +3593,60 @@ module rrc_harness
     end
   endtask
 
+  // EARLY REFERENCE MARK BEFORE A WINDOW TIME-OUT
+
+  // From codeword 6 on, the reference lane of every group marks `early`
+  // samples before its place, and lane 4 has no mark in codeword 6 alone.
+  // Codeword 6 then completes on its time-out, a few vectors before the low
+  // edge of codeword 7's window or after it. Only the window of codeword 8
+  // makes a lag, and the write index is far from it, so the read, which
+  // waits at the start of codeword 6 for that measurement, must go on
+  // without a fault.
+  task automatic early_reference_read(int cw_shift, int window, int limit, int early, bit [15:0] index);
+    int first = 63;
+    int count = 16;
+    int length;
+    int previous;
+    string where;
+    length = 64 << cw_shift;
+    where = $sformatf("S = %0d, reference %0d samples early", length, early);
+    new_tapes(first + length * (count + 1));
+    for (int g = 0; g < GROUPS; g++) begin
+      for (int i = 0; i < LANES; i++) begin
+        for (int k = 0; k <= count; k++) begin
+          if (i == 4 && k == 6) continue;
+          tapes[g].place_mark(i, first + length * k - ((i == 0 && k >= 6) ? early : 0), 16'hF0A5);
+        end
+      end
+    end
+    clean_tapes();
+    step($sformatf("%s from codeword 6 on, lane 4 without a mark in codeword 6, MARK_WINDOW %0d", where, window));
+    power_on();
+    configure(32'h0000_2000 | (cw_shift << 4), 32'h0010_F0A5, window, 32'h0);
+    reg_write(12'h044, limit);
+    random_coefficients(1);
+    send_command(retry_command(OP_READ, index));
+    rewind(0);
+    previous = words_seen;
+    start_streams();
+    wait_position(0, first + length * (count - 1));
+    settle(where, length);
+    check_resyncs(where, 0, 0);
+    if (words_seen - previous < length * count) begin
+      fail($sformatf("%s: %0d words for %0d codewords", where, words_seen - previous, count));
+    end
+    pace_report(where);
+  endtask
+
+  task automatic test_early_reference();
+    int early_64 [3] = '{12, 17, 22};
+    int early_256 [3] = '{24, 32, 40};
+    set_clocks(RX_100, RX_100, RX_100, RX_100);
+    every_edge = '{1, 1, 1, 1};
+    foreach (early_64[n]) early_reference_read(0, 23, 0, early_64[n], 16'h8000 + 16'h20 * n);
+    foreach (early_256[n]) early_reference_read(2, 115, 3, early_256[n], 16'h8100 + 16'h20 * n);
+  endtask
+
   // SPEED EXTREMES
 
   task automatic test_speed();
@@ -3637,6 +3691,7 @@ module rrc_harness
       "start_move": return 600.0;
       "kept_offsets": return 1200.0;
       "catch_up_jitter": return 600.0;
+      "early_reference": return 400.0;
       default: return 200.0;
     endcase
   endfunction
@@ -3679,6 +3734,7 @@ module rrc_harness
       "kept_offsets": test_kept_offsets();
       "tail_moves": test_tail_moves();
       "catch_up_jitter": test_catch_up_jitter();
+      "early_reference": test_early_reference();
       default: fail({"no test named ", name});
     endcase
   endtask
