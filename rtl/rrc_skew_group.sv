@@ -227,8 +227,11 @@ module rrc_skew_group #(
   // a held commit at once.
   assign commit = holding && sent_q && (!commit_hold || restart || halt);
 
-  // The next codeword's window opens while this one still waits for its start.
-  assign lag = holding && moved_q && meas_done_q && opened && !restart;
+  // A lag counts only while a measured codeword waits behind an earlier one
+  // that the read has not started. Once the group has sent its own final
+  // transfer, the window placed in HOLD is that of the next codeword, which
+  // may open before an early reference's time-out ends the measurement.
+  assign lag = holding && moved_q && meas_done_q && !sent_q && opened && !restart;
 
   // REFERENCE CHANGES
   // A host change waits for the next commit while the group measures, and for
