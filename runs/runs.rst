@@ -429,6 +429,25 @@ for the top.
      - 0
      - 7,511,715
      - *Release 1.5*
+   * - release 1.6 partition (commit 39a12cb), clean checkout; equal to
+       release 1.5's
+     - finish
+     - +0.975
+     - 0
+     - +0.113
+     - 0
+     - 0
+     - 871,254
+     - *Release 1.6*
+   * - release 1.6 top (commit 39a12cb), clean checkout
+     - finish
+     - +0.343
+     - 0
+     - +0.105
+     - 0
+     - 0
+     - 7,514,739
+     - *Release 1.6*
 
 Top runs 1 to 6 give slack after the clock trees, since they stop at global
 route. Sign-off figures are in *Partition from placement to GDS* and

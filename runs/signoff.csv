@@ -26,16 +26,16 @@ rrc_top,bench_pace_large_start_cycles,0
 rrc_top,bench_pace_small_start_cycles,0
 rrc_top,bench_samples_per_cycle,32
 rrc_top,bench_samples_per_ready_cycle,32
-rrc_top,cell_area_um2,672580
+rrc_top,cell_area_um2,675605
 rrc_top,core_area_um2,8.80515e+06
 rrc_top,die_area_um2,8.9261e+06
 rrc_top,excepted_endpoints,40
 rrc_top,exceptions,6
-rrc_top,hold_slack_ns,0.09871
+rrc_top,hold_slack_ns,0.099835
 rrc_top,max_delays_ns,5
 rrc_top,period_ns,8.68
-rrc_top,power_mw,208.984
-rrc_top,setup_slack_ns,0.170779
-rrc_top,synth_cells,31348
+rrc_top,power_mw,209.382
+rrc_top,setup_slack_ns,0.363413
+rrc_top,synth_cells,31349
 rrc_top,timed_endpoints,30675
-rrc_top,wire_length_um,4.51548e+06
+rrc_top,wire_length_um,4.51473e+06
